@@ -1,5 +1,6 @@
 # Colfax-L2C seal ring and fill
 
+import math
 import os
 import sys
 
@@ -11,6 +12,9 @@ seal = os.environ.get("FLOW_FILL_SEAL", f"{out}/sealring.gds")
 target = os.environ.get("FLOW_FILL_OUT", f"{out}/final.gds")
 design = "colfax_l2c"
 label = "fill"
+# Global densities aimed at, inside the kit's limits (Activ 35 to 55%,
+# GatPoly at least 15%, Metal1 to Metal5 35 to 60%)
+fill_targets = {"Activ": 0.44, "GatPoly": 0.22, "Metal": 0.46}
 
 layout = pya.Layout()
 layout.read(source)
@@ -81,17 +85,39 @@ def lattice(size_x, size_y, step_x, step_y):
     return boxes
 
 
-def fill(name, number, keepout, passes, spacing):
-    """Keep each grid box that clears the keepout whole, large boxes first and small ones between them."""
+shape_store = pya.DeepShapeStore()
+
+
+def density(number):
+    """Share of the die that a layer covers, drawn shapes and fill together."""
+    region = pya.Region(top.begin_shapes_rec(layer(number, 0)), shape_store) \
+        + pya.Region(top.begin_shapes_rec(layer(number, 22)), shape_store)
+    return region.merged().area() / die.area()
+
+
+def fill(name, number, keepout, passes, spacing, target):
+    """Add grid boxes that clear the keepout whole, large ones first, until the layer reaches its target density."""
+    present = density(number)
+    needed = (target - present) * die.area()
     total = pya.Region()
     for size_x, size_y, step_x, step_y in passes:
+        if needed <= 0:
+            break
+
         # Clip the boxes and keep the whole ones, since a Boolean is far faster than an interaction test
         area = microns(size_x) * microns(size_y)
         boxes = (lattice(size_x, size_y, step_x, step_y) - keepout - total.sized(microns(spacing))).with_area(area, area + 1, False)
-        total += boxes
+
+        # Take every n-th box when all of them would overshoot the target
+        candidates = list(boxes.each())
+        stride = max(1, math.ceil(len(candidates) * area / needed))
+        kept = pya.Region(candidates[::stride])
+        total += kept
+        needed -= len(candidates[::stride]) * area
+        print(f"{label}: {name}: {len(candidates)} boxes of {size_x} x {size_y} um fit, every {stride} kept")
     top.shapes(layer(number, 22)).insert(total)
-    share = 100.0 * total.area() / die.area()
-    print(f"{label}: {name}: {total.count()} fill boxes, {share:.1f}% of the die")
+    print(f"{label}: {name}: {100.0 * present:.1f}% drawn, {total.count()} fill boxes, "
+          f"{100.0 * density(number):.1f}% with fill, target {100.0 * target:.0f}%")
 
 
 # Fill Activ and GatPoly outside every cell, clear of the seal ring
@@ -101,14 +127,14 @@ def fill(name, number, keepout, passes, spacing):
 device_keepout = placed.sized(microns(1.2))
 for number in (1, 5, 6, 14, 26, 31):
     device_keepout += pya.Region(top.shapes(layer(number, 0))).sized(microns(1.2))
-fill("Activ", 1, device_keepout, [(3.4, 3.4, 5.0, 5.0), (1.6, 1.6, 2.6, 2.6)], 1.0)
-fill("GatPoly", 5, device_keepout, [(5.0, 1.4, 6.0, 2.5), (2.0, 0.8, 3.0, 1.8)], 1.0)
+fill("Activ", 1, device_keepout, [(3.4, 3.4, 5.0, 5.0), (1.6, 1.6, 2.6, 2.6)], 1.0, fill_targets["Activ"])
+fill("GatPoly", 5, device_keepout, [(5.0, 1.4, 6.0, 2.5), (2.0, 0.8, 3.0, 1.8)], 1.0, fill_targets["GatPoly"])
 
 # Fill Metal1 to Metal5 wherever the wires leave room, over the rows too
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     keepout = blocked.sized(microns(1.0)) + drawn(number).sized(microns(0.6)) + drawn(number, 2).sized(microns(0.6)) \
         + drawn(26).sized(microns(1.0))
-    fill(name, number, keepout, [(4.0, 4.0, 5.0, 5.0), (1.2, 1.2, 1.8, 1.8)], 0.6)
+    fill(name, number, keepout, [(4.0, 4.0, 5.0, 5.0), (1.2, 1.2, 1.8, 1.8)], 0.6, fill_targets["Metal"])
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

@@ -118,7 +118,7 @@ flow-test: $(FLOW_OUT)/placed.odb
 # Port cells, scan chains, clock trees, routing and GDS, on copies of the placed database
 .PHONY: stitch cts route finish gds
 stitch: $(FLOW_OUT)/4_2_stitch.odb
-cts: $(FLOW_OUT)/4_5_port_hold.odb $(FLOW_OUT)/skew_cts.json
+cts: $(FLOW_OUT)/4_5_hold.odb $(FLOW_OUT)/skew_cts.json
 route: $(FLOW_OUT)/5_2_route.odb
 finish: $(FLOW_OUT)/final.odb
 gds: $(FLOW_OUT)/final.gds
@@ -150,25 +150,34 @@ $(FLOW_OUT)/stamps/repair: $(FLOW_OUT)/4_3_cts.odb flow/repair.tcl $(FLOW_TREE) 
 $(FLOW_OUT)/4_4_repair.odb: $(FLOW_OUT)/stamps/repair
 	$(FLOW_STAGE) repair $(FLOW_OPENROAD) flow/repair.tcl
 
-# Hold on the forwarded-clock outputs, at the slow corner and then at the fast one
-$(FLOW_OUT)/stamps/port_hold: $(FLOW_OUT)/4_4_repair.odb flow/port_hold.tcl flow/settings.tcl $(FLOW_SDC) FLOW_FORCE
+# Hold, one mode and corner a session: shift, then functional, each at slow and fast
+$(FLOW_OUT)/stamps/hold: $(FLOW_OUT)/4_4_repair.odb flow/hold.tcl flow/settings.tcl $(FLOW_SDC) FLOW_FORCE
 	$(FLOW_STAMP)
 
-$(FLOW_OUT)/4_5_port_hold.odb: $(FLOW_OUT)/stamps/port_hold
-	$(FLOW_STAGE) port_hold_slow env FLOW_CORNER=slow FLOW_HOLD_IN=$(FLOW_OUT)/4_4_repair.odb FLOW_HOLD_OUT=$@ \
-	  $(FLOW_OPENROAD) flow/port_hold.tcl
-	$(FLOW_STAGE) port_hold_fast env FLOW_CORNER=fast FLOW_HOLD_IN=$@ FLOW_HOLD_OUT=$@ $(FLOW_OPENROAD) flow/port_hold.tcl
+$(FLOW_OUT)/4_5_hold.odb: $(FLOW_OUT)/stamps/hold
+	cp $(FLOW_OUT)/4_4_repair.odb $@.start
+	$(FLOW_STAGE) hold_shift_slow env FLOW_MODE=shift FLOW_CORNER=slow FLOW_HOLD_IN=$@.start FLOW_HOLD_OUT=$@.start \
+	  $(FLOW_OPENROAD) flow/hold.tcl
+	$(FLOW_STAGE) hold_shift_fast env FLOW_MODE=shift FLOW_CORNER=fast FLOW_HOLD_IN=$@.start FLOW_HOLD_OUT=$@.start \
+	  $(FLOW_OPENROAD) flow/hold.tcl
+	$(FLOW_STAGE) hold_func_slow env FLOW_MODE=func FLOW_CORNER=slow FLOW_HOLD_IN=$@.start FLOW_HOLD_OUT=$@.start \
+	  $(FLOW_OPENROAD) flow/hold.tcl
+	$(FLOW_STAGE) hold_func_fast env FLOW_MODE=func FLOW_CORNER=fast FLOW_HOLD_IN=$@.start FLOW_HOLD_OUT=$@.start \
+	  $(FLOW_OPENROAD) flow/hold.tcl
+	mv $@.start $@
 
 # Core skew over registers and macro clock pins
-$(FLOW_OUT)/skew_cts.json: $(FLOW_OUT)/4_5_port_hold.odb flow/skew.tcl
-	$(FLOW_STAGE) skew_cts env FLOW_SKEW_DB=$(FLOW_OUT)/4_5_port_hold.odb FLOW_SKEW_JSON=$@ $(FLOW_OPENROAD) flow/skew.tcl
+$(FLOW_OUT)/skew_cts.json: $(FLOW_OUT)/4_5_hold.odb flow/skew.tcl
+	$(FLOW_STAGE) skew_cts env FLOW_SKEW_DB=$(FLOW_OUT)/4_5_hold.odb FLOW_SKEW_JSON=$@ $(FLOW_OPENROAD) flow/skew.tcl
 
-# Global routing with antenna repair, then detailed routing
-$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/4_5_port_hold.odb flow/route.tcl $(FLOW_TREE) FLOW_FORCE
+# Global routing on routing views of the macros, with antenna repair, then detailed routing
+$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/4_5_hold.odb flow/route_view.py flow/route.tcl flow/route_restore.py $(FLOW_TREE) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/stamps/route
+	$(FLOW_STAGE) route_view $(FLOW_ODB_PYTHON) flow/route_view.py
 	$(FLOW_STAGE) global_route $(FLOW_OPENROAD) flow/route.tcl
+	$(FLOW_STAGE) route_restore $(FLOW_ODB_PYTHON) flow/route_restore.py
 
 $(FLOW_OUT)/stamps/detailed_route: $(FLOW_OUT)/5_1_grt.odb flow/detailed_route.tcl flow/common.tcl flow/settings.tcl FLOW_FORCE
 	$(FLOW_STAMP)
@@ -204,12 +213,12 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final_cells.gds $(FLOW_OUT)/sealring.gds flow
 FLOW_VIEWS := $(foreach mode,func shift mbist,$(foreach corner,slow fast,$(mode)_$(corner)))
 FLOW_TIMING = env FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) $(FLOW_OPENROAD) flow/timing.tcl
 .PHONY: timing-repair timing-route timing-final
-timing-repair: $(foreach view,$(FLOW_VIEWS),$(FLOW_OUT)/sta_4_5_port_hold_$(view).json)
+timing-repair: $(foreach view,$(FLOW_VIEWS),$(FLOW_OUT)/sta_4_5_hold_$(view).json)
 timing-route: $(foreach view,$(FLOW_VIEWS),$(FLOW_OUT)/sta_5_1_grt_$(view).json)
 timing-final: $(foreach view,$(FLOW_VIEWS),$(FLOW_OUT)/sta_final_$(view).json)
 
-$(FLOW_OUT)/sta_4_5_port_hold_%.json: $(FLOW_OUT)/4_5_port_hold.odb flow/timing.tcl $(FLOW_SDC)
-	$(FLOW_STAGE) sta_repair_$* env FLOW_TIMING_STAGE=4_5_port_hold FLOW_PARASITICS=placement $(FLOW_TIMING)
+$(FLOW_OUT)/sta_4_5_hold_%.json: $(FLOW_OUT)/4_5_hold.odb flow/timing.tcl $(FLOW_SDC)
+	$(FLOW_STAGE) sta_repair_$* env FLOW_TIMING_STAGE=4_5_hold FLOW_PARASITICS=placement $(FLOW_TIMING)
 
 $(FLOW_OUT)/sta_5_1_grt_%.json: $(FLOW_OUT)/5_1_grt.odb flow/timing.tcl $(FLOW_SDC)
 	$(FLOW_STAGE) sta_route_$* env FLOW_TIMING_STAGE=5_1_grt FLOW_PARASITICS=global_route $(FLOW_TIMING)

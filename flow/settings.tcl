@@ -80,13 +80,22 @@ set clock_layers {Metal4 Metal5}
 # Core skew limit over registers and macro clock pins
 set skew_limit 0.6
 set hold_margin 0.03
+# Delay cell set before an output pad that misses hold
+set pad_hold_cell sg13g2_dlygate4sd3_1
 
 # Routing
 # Share of each layer's capacity that global routing holds back
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_congestion_iterations 50
+# Only Metal2 and Metal4 run north to south, and the tag macros block both
+# across the middle of the core, so both keep most of their tracks.
+set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set route_congestion_iterations 30
+# Share of Metal4 held back over each SRAM, whose supply straps leave six
+# tracks open in every 11.24 um of the 23 that the pitch allows
+set macro_metal4_adjustment 0.74
 set antenna_iterations 5
 set antenna_margin 30
+# Rounds of diode repair and rerouting after detailed routing
+set antenna_route_rounds 3
 set route_threads 8
 set route_iterations 64
 

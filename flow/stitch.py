@@ -132,32 +132,48 @@ def serpentine(units):
     return best[1]
 
 
-def start_near(units, port):
-    """Put the single flop nearest the scan-in pad first, so that the scan-in path is short and never enters a synchronizer."""
+def pad_middle(port):
     pad = next(iterm.getInst() for iterm in block.findBTerm(port).getNet().getITerms()
                if iterm.getInst().getMaster().getName().startswith("sg13g2_IOPad"))
     box = pad.getBBox()
-    middle_x, middle_y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def nearest_single(units, port):
+    """The single flop nearest a scan-in pad, so that the scan-in path is short and never enters a synchronizer."""
+    x, y = pad_middle(port)
     singles = [unit for unit in units if len(unit[2]) == 1]
     if not singles:
-        raise SystemExit(f"{label}: a chain holds only synchronizers")
-    first = min(singles, key=lambda unit: abs(unit[0] - middle_x) + abs(unit[1] - middle_y))
-    return [first] + serpentine([unit for unit in units if unit is not first])
+        raise SystemExit(f"{label}: no single flop for the chain on {port}")
+    return min(singles, key=lambda unit: abs(unit[0] - x) + abs(unit[1] - y))
 
 
-# Cut the core flops into bands of equal count from south to north, one chain each
-core_units = sorted(units_of(domains["core"]), key=lambda unit: (unit[1], unit[0]))
+# Start each chain at the flop nearest its scan-in pad
+# The scan-in pads all stand on the west side, so the first flops are taken
+# from the whole domain before the rest is cut into bands.
+core_units = units_of(domains["core"])
+starts = {}
+for index in range(core_chains):
+    starts[index] = nearest_single(core_units, f"rx_data[{index}]")
+    core_units = [unit for unit in core_units if unit is not starts[index]]
+
+# Cut the other core flops into bands of equal count from south to north, one chain each
+core_units.sort(key=lambda unit: (unit[1], unit[0]))
 chains = {}
 for index in range(core_chains):
     band = core_units[index * len(core_units) // core_chains:(index + 1) * len(core_units) // core_chains]
-    chains[index] = start_near(band, f"rx_data[{index}]")
+    chains[index] = [starts[index]] + serpentine(band)
 
 # Put the link domain's falling-edge flops ahead of its rising-edge ones
 link_units = units_of(domains["link"])
 falling_units = [unit for unit in link_units if unit[2][0].getName() in falling]
 rising_units = [unit for unit in link_units if unit[2][0].getName() not in falling]
-chains[link_chain] = start_near(falling_units, f"rx_data[{link_chain}]") + serpentine(rising_units)
-chains[spi_chain] = start_near(units_of(domains["spi"]), f"rx_data[{spi_chain}]")
+link_start = nearest_single(falling_units, f"rx_data[{link_chain}]")
+chains[link_chain] = [link_start] + serpentine([unit for unit in falling_units if unit is not link_start]) \
+    + serpentine(rising_units)
+spi_units = units_of(domains["spi"])
+spi_start = nearest_single(spi_units, f"rx_data[{spi_chain}]")
+chains[spi_chain] = [spi_start] + serpentine([unit for unit in spi_units if unit is not spi_start])
 spi_falling = [unit for unit in chains[spi_chain] if unit[2][0].getName() in falling]
 if spi_falling:
     raise SystemExit(f"{label}: {len(spi_falling)} SPI flops run on the falling edge, and the chain order has no place for them")

@@ -18,7 +18,7 @@ openroad = ["openroad", "-no_init", "-no_splash", "-threads", threads, "-exit"]
 checks = {
     "check_chains": (os.path.join(out, "4_2_stitch.odb"), lambda db: odb_python + ["flow/check_chains.py", db],
                      "check_chains: PASS"),
-    "skew": (os.path.join(out, "4_5_port_hold.odb"),
+    "skew": (os.path.join(out, "4_5_hold.odb"),
              lambda db: ["env", f"FLOW_SKEW_DB={db}", f"FLOW_SKEW_JSON={db}.skew.json"] + openroad + ["flow/skew.tcl"],
              "skew: PASS"),
 }
