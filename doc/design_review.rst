@@ -4,7 +4,8 @@ Design review
 The plan of Colfax-L2C was reviewed before design work by readers who had no
 part in it and had only the requirements and the plan. Each worked concrete
 cases through the plan and recomputed its budgets. A second reading of the
-plan against the requirements added R13 to R18. Every finding below was
+plan against the requirements added R13 to R18, and the first global route
+added R19. Every finding below was
 shown with a failing case, and the plan was changed as the fix column says.
 The last column names the test or run that covers the case. Bench runs are
 runs of ``colfax_l2c_tb`` (``+test=NAME``); the core bench is
@@ -186,6 +187,18 @@ runs of ``colfax_l2c_tb`` (``+test=NAME``); the core bench is
        every cycle with no clock gating, and its voter counts one-cycle
        disagreements. Only synchronizer voters keep the two-cycle filter.
      - ``tmr_reg`` structure; bench check that ``VOTER_UPSETS`` stays 0.
+   * - R19
+     - serious
+     - The first floorplan stacked T0 to T2 in the middle with B2 and B3
+       beside them and B1 in the south bank. Column 1's narrow macro stood
+       across the core from its wide one, each tag copy read into its own
+       channel, and every net between the north and south halves had to
+       cross or pass the stack. Global routing left 8,016 units of
+       overflow after 30 iterations.
+     - Each column's two macros stand side by side in one bank, and the
+       tag copies stand as T0 and T1 side by side over T2, all reading into
+       one channel.
+     - Runs ``route-1`` (before) and ``route-2`` (after).
 
 The budgets that the review recomputed and found to close are: 67 pads by
 side, 1.654 mm2 of macros, 64 mW of macro read energy at 103 MHz, P1 slack of

@@ -224,10 +224,12 @@ swing the 10 pF board load.
 ============== ==================================================
 Region         Contents
 ============== ==================================================
-north bank     A0, B0, A1 along the north edge, pins facing south
-south bank     A2, B1, A3, mirrored, pins facing north
-centre column  T0, T1, T2 stacked, B2 and B3 beside them, pins
-               facing south
+north bank     B0, A0, A1, B1 along the north edge, pins facing
+               south
+south bank     B2, A2, A3, B3, mirrored, pins facing north
+tag group      T0 and T1 side by side in the middle, pins facing
+               south, and T2 below them, pins facing north, across
+               a 260 um channel
 west band      link receive, RX FIFO, request decode, arbiter
 centre         tag vote and compare, decoders, pending-miss table,
                scrubber
@@ -238,7 +240,12 @@ south band     SPI, registers, error manager, MBIST controller,
 
 Each macro's pins face a band of logic that uses them, no bus is routed
 across a macro, and the P1 output registers and way selects sit in the
-channel along each macro's pin edge. The floorplan script finds the macros by
+channel along each macro's pin edge. Each data column's wide and narrow
+macros stand side by side in one bank, and the three tag copies read into
+one channel, where the vote and the compare sit. A first arrangement, with
+the tag copies stacked in the middle and B1 to B3 apart from their columns,
+left 8,016 units of global-routing overflow (run ``route-1``), most of it
+from nets that had to cross the tag stack. The floorplan script finds the macros by
 name and places them from the core's size. Signals route on Metal1 to
 Metal5.
 

@@ -63,37 +63,39 @@ core_width = core.xMax() - core.xMin()
 core_height = core.yMax() - core.yMin()
 
 # Rows of the plan: name, orientation, x and y of the lower left corner
-# R0 leaves the pins on the south edge, MX turns them to the north.
+# R0 leaves the pins on the south edge, MX turns them to the north. Each
+# column's wide and narrow macros stand side by side in one bank, so that a
+# column's codeword is read and written in one place.
 plan = []
 
 # North bank along the north edge, pins facing south
-bank_width = 2 * wide_width + narrow_width + 2 * gap
+bank_width = 2 * wide_width + 2 * narrow_width + 3 * gap
 bank_x = core.xMin() + (core_width - bank_width) // 2
 north_y = core.yMax() - bank_height
 x = bank_x
-for name in ("A0", "B0", "A1"):
+for name in ("B0", "A0", "A1", "B1"):
     plan.append((name, "R0", x, north_y))
     x += size(name)[0] + gap
 
 # South bank mirrored along the south edge, pins facing north
 x = bank_x
-for name in ("A2", "B1", "A3"):
+for name in ("B2", "A2", "A3", "B3"):
     plan.append((name, "MX", x, core.yMin()))
     x += size(name)[0] + gap
 
-# Centre column: tag copies stacked, B2 west and B3 east, pins facing south
-column_height = 3 * tag_height + 2 * channel
+# Tag group in the middle: T0 and T1 side by side with pins facing south,
+# T2 below them with pins facing north, so that all three copies read into
+# one channel, where their output registers, the vote and the compare sit.
+group_height = 2 * tag_height + channel
 middle_low = core.yMin() + bank_height
 middle_high = north_y
-column_y = middle_low + (middle_high - middle_low - column_height) // 2
-centre_width = tag_width + 2 * narrow_width + 2 * (gap + 2 * halo)
-centre_x = core.xMin() + (core_width - centre_width) // 2
-tag_x = centre_x + narrow_width + gap + 2 * halo
-for copy in range(3):
-    y = column_y + (2 - copy) * (tag_height + channel)
-    plan.append((f"T{copy}", "R0", tag_x, y))
-plan.append(("B2", "R0", centre_x, column_y))
-plan.append(("B3", "R0", tag_x + tag_width + gap + 2 * halo, column_y))
+group_y = middle_low + (middle_high - middle_low - group_height) // 2
+row_width = 2 * tag_width + gap
+row_x = core.xMin() + (core_width - row_width) // 2
+row_y = group_y + tag_height + channel
+plan.append(("T0", "R0", row_x, row_y))
+plan.append(("T1", "R0", row_x + tag_width + gap, row_y))
+plan.append(("T2", "MX", core.xMin() + (core_width - tag_width) // 2, group_y))
 
 # Place each macro on the site and row grid, rounding down, with a hard keep-out around it
 core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())

@@ -166,5 +166,12 @@ for side, starts in placed.items():
         pin.setPlacementStatus("FIRM")
         inst.findITerm("pad").connect(net)
 
+        # Leave the signal port's net out of routing
+        # The bond pad abuts the pad cell's outer pin on every metal layer, so
+        # the net needs no wire, and the routers would see it in cells of the
+        # pad ring that have no capacity.
+        if ":" not in token:
+            net.setSpecial()
+
 design.writeDb(f"{out}/2_2_pads.odb")
 print(f"pads: wrote {out}/2_2_pads.odb")

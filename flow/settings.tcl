@@ -35,7 +35,8 @@ set bond_pad_master bondpad_70x70
 # Macros
 set macro_halo 40.0
 set macro_gap 40.0
-set tag_channel 120.0
+# Channel between the tag macros T0 and T1 above and T2 below, which all face it
+set tag_channel 260.0
 # Depth of the band before each macro's pins that holds its output registers
 set register_band 40.0
 
