@@ -39,7 +39,8 @@ def area(box):
 
 
 insts = list(block.getInsts())
-cells = [inst for inst in insts if inst.getMaster().isCore()]
+# Fill cells carry no logic and are left out of the utilization
+cells = [inst for inst in insts if inst.getMaster().isCore() and not inst.getMaster().isFiller()]
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 pads = [inst for inst in insts if inst.getMaster().getName().startswith("sg13g2_IOPad")]
 

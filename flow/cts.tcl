@@ -69,8 +69,50 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 
+# Join the input of every inverter that the tree builder cloned
+# With a clock defined on the falling-edge inverter's output, the builder
+# splits that inverter's sinks onto a clone and leaves the clone's input
+# open, which unclocks half of the transmit DDR cells. The clone takes the
+# original's input net.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {$original eq "NULL" || [[$original findITerm $pin] getNet] eq "NULL"} {
+      puts "cts: no net for the open pin $pin of the clone [$inst getName]"
+      exit 1
+    }
+    $iterm connect [[$original findITerm $pin] getNet]
+    puts "cts: joined [$inst getName]/$pin to [[[$original findITerm $pin] getNet] getName]"
+  }
+}
+
 repair_clock_nets
 detailed_placement
 global_connect
+
+# Stop on any cell input left open
+set open_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      lappend open_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_inputs]} {
+  puts "cts: [llength $open_inputs] cell inputs left open, such as [lindex $open_inputs 0]"
+  exit 1
+}
 
 write_db $out/4_3_cts.odb
