@@ -51,3 +51,108 @@ workload = "test=workload"
 mode = "func"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Feed points at the core supply pads
+# The drop analysis sees no metal inside the pad cells, so each net is fed on
+# the core ring in front of its six pads. The points follow the pad order in
+# flow/settings.tcl and the ring in flow/pdn.tcl, and must move with them.
+sources.VDD = [
+  ["TopMetal2", 1235.0, 326.2],
+  ["TopMetal2", 1524.0, 326.2],
+  ["TopMetal2", 1283.0, 2531.48],
+  ["TopMetal2", 1476.0, 2531.48],
+  ["TopMetal1", 323.44, 1331.0],
+  ["TopMetal1", 2528.72, 1331.0],
+]
+sources.VSS = [
+  ["TopMetal2", 1331.0, 333.2],
+  ["TopMetal2", 1620.0, 333.2],
+  ["TopMetal2", 1379.0, 2524.48],
+  ["TopMetal2", 1572.0, 2524.48],
+  ["TopMetal1", 330.44, 1524.0],
+  ["TopMetal1", 2521.72, 1524.0],
+]
+
+# Output pads
+[[timing.macro_pin]]
+name = [
+  "u_pad_rx_ready.u_cell/pad",
+  "u_pad_tx_clk.u_cell/pad",
+  "gen_tx_data*.u_pad.u_cell/pad",
+  "u_pad_tx_valid.u_cell/pad",
+  "u_pad_spi_miso.u_cell/pad",
+]
+reason = "the 16 mA pads drive the 10 pF board load, beyond their own Liberty limits of about 2 pF and 1.2 ns but inside their delay tables, which reach 15 pF"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis and are stitched after placement, so the netlist is compared with shift and the reset bypass off"
+
+# Chip reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset asserts at once and releases through the triplicated reset synchronizers of the core and link domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["mbist"]
+reason = "memory BIST keeps the reset bypass off, so the pin still reaches only the reset synchronizers"
+
+# Link to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.u_write_pointer.u_gray.*", "u_core.u_tx_fifo.u_read_pointer.u_gray.*"]
+reason = "Gray-coded FIFO pointers, one synchronizer chain for each of the three copies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_reset.u_running.*", "u_core.u_link_rx.u_quiet.*"]
+reason = "link running and receive quiet levels, one synchronizer chain for each of the three copies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_discard_count.u_gray.*", "u_core.u_upset_count.u_gray.*"]
+reason = "Gray-coded counts of discarded flits and link voter upsets, one synchronizer chain for each of the three copies"
+
+# Core to link
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.u_read_pointer.u_gray.*", "u_core.u_tx_fifo.u_write_pointer.u_gray.*"]
+reason = "Gray-coded FIFO pointers, one synchronizer chain for each of the three copies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_hold.*", "u_core.u_core_open.*", "u_core.u_cache_reset.u_running.*"]
+reason = "LINK_RESET, core open and core running levels, one synchronizer chain for each of the three copies"
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo.gen_entry*", "u_core.u_tx_fifo.gen_entry*"]
+reason = "FIFO words are read only behind the synchronized write pointer, which the read side compares with its own"
+
+# SPI to core and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_port.u_read_request.*", "u_core.u_spi_port.u_write_request.*"]
+reason = "register requests held until spi_cs_n rises, one synchronizer chain for each of the three copies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_port.u_answer_ready.*"]
+reason = "read answer ready, one synchronizer chain for each of the three copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_port.u_header.*", "u_core.u_spi_port.shift*", "u_core.u_spi_port.spi_upset*"]
+reason = "address, write data and the upset flag are held from the request until spi_cs_n rises, and used only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_port.answer*"]
+reason = "the read answer is held before answer ready rises, and the SPI side loads it only on the synchronized answer ready"
