@@ -6,9 +6,9 @@ import sys
 from openroad import Design, Tech
 
 # Orientation of each macro in the floorplan: R0 has the pins on the south edge
-planned = {"A0": "R0", "B0": "R0", "A1": "R0",
-           "A2": "MX", "B1": "MX", "A3": "MX",
-           "T0": "R0", "T1": "R0", "T2": "R0", "B2": "R0", "B3": "R0"}
+planned = {"B0": "R0", "A0": "R0", "A1": "R0", "B1": "R0",
+           "B2": "MX", "A2": "MX", "A3": "MX", "B3": "MX",
+           "T0": "R0", "T1": "R0", "T2": "MX"}
 masters = {"RM_IHPSG13_1P_1024x64_c2_bm_bist": ("A", r"gen_column\[(\d+)\]"),
            "RM_IHPSG13_1P_1024x16_c2_bm_bist": ("B", r"gen_column\[(\d+)\]"),
            "RM_IHPSG13_1P_256x64_c2_bm_bist": ("T", r"gen_copy\[(\d+)\]")}

@@ -78,7 +78,7 @@ $(FLOW_OUT)/stamps/floorplan_4: $(FLOW_OUT)/2_3_macros.odb flow/scan.tcl flow/co
 $(FLOW_OUT)/2_4_scan.odb: $(FLOW_OUT)/stamps/floorplan_4
 	$(FLOW_STAGE) scan $(FLOW_OPENROAD) flow/scan.tcl
 
-$(FLOW_OUT)/stamps/floorplan_5: $(FLOW_OUT)/2_4_scan.odb flow/pdn.tcl flow/common.tcl flow/settings.tcl FLOW_FORCE
+$(FLOW_OUT)/stamps/floorplan_5: $(FLOW_OUT)/2_4_scan.odb flow/pdn.tcl flow/pad_joints.tcl flow/common.tcl flow/settings.tcl FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/stamps/floorplan_5

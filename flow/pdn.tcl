@@ -19,10 +19,11 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core ring, joined to the pad ring's core supply rails
-# Every pad cell carries the core rails, and pdngen joins the ring to them at
-# every pad. Current still enters only at the twelve core supply pads, whose
-# bond pads hold the VDD and VSS ports.
+# Core ring, with VDD outside VSS
+# With -connect_to_pads, pdngen joins the ring to the pad ring's core rails by
+# TopMetal2 stripes on the west and east sides only, and at no VDD pad. Current
+# enters only at the twelve core supply pads, whose bond pads hold the VDD and
+# VSS ports, so each of those pads gets a joint of its own after pdngen.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset -connect_to_pads
@@ -57,4 +58,14 @@ add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Close the rings and join each core supply pad to its ring
+# Joints are made as wide as the free stretch allows, up to 40 um, since the
+# TopVia2 cuts onto the 5 um ring (2.2 ohm each) set most of their resistance.
+# Even the narrowest allowed joint carries 150 mA on TopMetal1 and has 10 cuts
+# (100 mA) at each layer change, over the 85 mA that a net draws at 1.25 times
+# the workload's power.
+set pad_joint_width 40.0
+set pad_joint_min_width 10.0
+source flow/pad_joints.tcl
 write_db $out/floorplan.odb

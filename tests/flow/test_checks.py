@@ -35,6 +35,8 @@ bad_inputs = [
     ("macro_turned.py", "check_macros", "orientation R0, planned MX"),
     ("macro_turned.py", "check_targets", "pins face the south core edge"),
     ("supply_open.py", "check_power", "VDDARRAY! is on no POWER net"),
+    ("pad_joint_cut.py", "check_power", "gen_core_supply[0].u_vdd.gen_core_vdd.u_cell (VDD) FAIL"),
+    ("ring_corner_open.py", "check_power", "VDD ring has no via at its west-south corner"),
     ("cell_in_halo.py", "check_targets", "cells within"),
     ("plain_flop.py", "check_targets", "not scan flops and not listed"),
     ("settings_layers.tcl", "check_targets", "max_routing_layer TopMetal1 lies outside"),
