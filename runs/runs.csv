@@ -13,3 +13,4 @@ ci-3413ddf,2026-12-20,3413ddf,place,0.004,0.000,-0.755,,,1013351,56.3,second cle
 cts-trial-1,2026-12-20,1caf445+,repair,-2.493,-36.900,-0.886,,,,,clock trees and repair on the ci-3413ddf placement; core skew 0.529 ns; not converged
 cts-trial-2,2026-12-20,8960381+,hold,-2.361,-135.838,0.030,,,1146035,59.1,clock wires estimated on Metal4 and Metal5; falling-edge link tree; DDR cells at their pads; hold repaired one mode and corner a session; core skew 0.530 ns
 route-1,2026-12-20,8960381+,global route,,,,8016,,1146035,59.1,global router merges each SRAM's Metal4 straps into one blockage; routing views and 0.74 of Metal4 over the macros; 30 iterations in 69 min; crashed swapping masters back
+route-2,2026-12-20,762f327+,global route,-1.448,-105.729,0.028,881,,,,new floorplan; 441 of the overflow on pad nets; tag channel crowded; stopped in antenna repair
