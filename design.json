@@ -41,8 +41,7 @@
     "rtl/scrubber.sv",
     "rtl/soft_reset.sv",
     "rtl/spi_port.sv",
-    "rtl/sram_data_narrow.sv",
-    "rtl/sram_data_wide.sv",
+    "rtl/sram_data.sv",
     "rtl/sram_tag.sv",
     "rtl/sync_tmr.sv",
     "rtl/tag_path.sv",

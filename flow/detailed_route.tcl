@@ -6,10 +6,9 @@ source $::env(FLOW_RC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 
-# Route on Metal1 to Metal5, on a fixed thread count so that runs repeat
+# Route on the layers set above, on a fixed thread count so that runs repeat
 set_thread_count $route_threads
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
-  -droute_end_iter $route_iterations -output_drc $out/route_drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_iterations -output_drc $out/route_drc.rpt -verbose 1
 
 # Repair the antennas left on the routed wires, the macros' inputs among them
 # The routing views used in global routing carried no antenna areas, so the
@@ -18,8 +17,7 @@ set rounds 0
 while {[check_antennas -report_file $out/antenna_route.rpt] && $rounds < $antenna_route_rounds} {
   repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
   global_connect
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
-    -droute_end_iter $route_iterations -output_drc $out/route_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $route_iterations -output_drc $out/route_drc.rpt -verbose 1
   incr rounds
 }
 check_antennas -report_file $out/antenna_route.rpt

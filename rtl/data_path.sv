@@ -79,7 +79,7 @@ module data_path
       assign narrow_mask[j] = ways[j % 4];
     end
 
-    sram_data_wide u_wide (
+    sram_data #(.WIDTH(64)) u_wide (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
@@ -108,7 +108,7 @@ module data_path
       .disagree     (disagree_wide[i])
     );
 
-    sram_data_narrow u_narrow (
+    sram_data #(.WIDTH(16)) u_narrow (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),

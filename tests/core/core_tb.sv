@@ -836,13 +836,13 @@ module core_tb;
     // MBIST from the pin, with a stuck output bit in A1
     $display("MBIST with a stuck bit");
     wait_idle();
-    force dut.u_data_path.gen_column[1].u_wide.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r[5] = 1'b0;
+    force dut.u_data_path.gen_column[1].u_wide.gen_macro.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r[5] = 1'b0;
     mbist_pin = 1'b1;
     wait_cycles(20);
     while (!status.mbist_done && cycle < 400000) begin
       @(negedge clk);
     end
-    release dut.u_data_path.gen_column[1].u_wide.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r[5];
+    release dut.u_data_path.gen_column[1].u_wide.gen_macro.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r[5];
     mbist_pin = 1'b0;
     $display("  fail bits %03h", status.mbist_fail);
     if (status.mbist_fail != 11'h002) begin

@@ -19,7 +19,7 @@ grep -q "SCRUB_LANES = $lanes;" "$package" || { echo "FAIL: cannot set SCRUB_LAN
 
 rtl=(
   "$package" rtl/cache_pkg.sv rtl/tmr_flop.sv rtl/voter.sv rtl/tmr_reg.sv rtl/bch_encode.sv rtl/bch_decode.sv
-  rtl/clock_gate.sv rtl/sram_data_wide.sv rtl/sram_data_narrow.sv rtl/sram_tag.sv rtl/data_path.sv rtl/tag_path.sv
+  rtl/clock_gate.sv rtl/sram_data.sv rtl/sram_tag.sv rtl/data_path.sv rtl/tag_path.sv
   rtl/scoreboard.sv rtl/pending_miss.sv rtl/request.sv rtl/lookup_control.sv rtl/lookup_result.sv rtl/write_slots.sv
   rtl/response.sv rtl/error_manager.sv rtl/scrubber.sv rtl/init_clear.sv rtl/mode_control.sv rtl/mbist.sv
   rtl/arbiter.sv rtl/cache_pipeline.sv

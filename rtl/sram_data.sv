@@ -1,8 +1,10 @@
-// Wide data column
+// Data column
 
-module sram_data_wide
+module sram_data
   import cache_pkg::*;
-(
+#(
+  parameter int WIDTH = 64
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,8 +13,8 @@ module sram_data_wide
   input  logic        read,
   input  logic        write,
   input  logic [9:0]  row,
-  input  logic [63:0] write_data,
-  input  logic [63:0] bit_mask,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic [WIDTH-1:0] bit_mask,
 
   // P1 capture and P2 way selects, the second select serving only two scrub lanes
   input  logic        capture,
@@ -22,7 +24,7 @@ module sram_data_wide
   input  logic        second_load,
   input  logic [3:0]  second_select,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [LANES-1:0][15:0] selected,
+  output logic [LANES-1:0][WIDTH/4-1:0] selected,
 
   // MBIST
   input  logic        bist_enable,
@@ -39,31 +41,36 @@ module sram_data_wide
   output logic        disagree
 );
 
-  logic [63:0] macro_out;
-  logic [63:0] column;
-  logic        column_clk;
-  logic        select_clk;
-  logic [15:0] select_next;
+  logic [WIDTH-1:0]   column;
+  logic               column_clk;
+  logic               select_clk;
+  logic [WIDTH/4-1:0] select_next;
 
-  RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
-    .A_CLK      (clk),
-    .A_MEN      (read | write),
-    .A_WEN      (write),
-    .A_REN      (read),
-    .A_ADDR     (row),
-    .A_DIN      (write_data),
-    .A_DLY      (1'b1),
-    .A_DOUT     (macro_out),
-    .A_BM       (bit_mask),
-    .A_BIST_CLK (clk),
-    .A_BIST_EN  (bist_enable),
-    .A_BIST_MEN (bist_access),
-    .A_BIST_WEN (bist_write),
-    .A_BIST_REN (bist_read),
-    .A_BIST_ADDR(bist_row),
-    .A_BIST_DIN ({64{bist_data}}),
-    .A_BIST_BM  ({64{1'b1}})
-  );
+  // Drive the macro pins by name
+  wire              A_MEN       = read | write;
+  wire              A_WEN       = write;
+  wire              A_REN       = read;
+  wire [9:0]        A_ADDR      = row;
+  wire [WIDTH-1:0]  A_DIN       = write_data;
+  wire              A_DLY       = 1'b1;
+  wire [WIDTH-1:0]  A_BM        = bit_mask;
+  wire              A_BIST_EN   = bist_enable;
+  wire              A_BIST_MEN  = bist_access;
+  wire              A_BIST_WEN  = bist_write;
+  wire              A_BIST_REN  = bist_read;
+  wire [9:0]        A_BIST_ADDR = bist_row;
+  wire [WIDTH-1:0]  A_BIST_DIN  = {WIDTH{bist_data}};
+  wire [WIDTH-1:0]  A_BIST_BM   = {WIDTH{1'b1}};
+  wire [WIDTH-1:0]  A_DOUT;
+
+  // Pick the kit macro of this width
+  // The clocks are connected by hand rather than through alias nets, so that
+  // the macro and the P1 register see the same clock edge in simulation.
+  if (WIDTH == 64) begin : gen_macro
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (.A_CLK(clk), .A_BIST_CLK(clk), .*);
+  end else begin : gen_macro
+    RM_IHPSG13_1P_1024x16_c2_bm_bist u_macro (.A_CLK(clk), .A_BIST_CLK(clk), .*);
+  end
 
   // P1 output register, nothing between it and the macro
   clock_gate u_column_gate (
@@ -74,12 +81,12 @@ module sram_data_wide
   );
 
   always_ff @(posedge column_clk) begin
-    column <= macro_out;
+    column <= A_DOUT;
   end
 
   // Select one way for lane 0, column j holds way j%4
   always_comb begin
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+    for (int bit_index = 0; bit_index < WIDTH / 4; bit_index++) begin
       select_next[bit_index] = |(select & column[4*bit_index +: 4]);
     end
   end
@@ -91,7 +98,7 @@ module sram_data_wide
     .gated_clk(select_clk)
   );
 
-  logic [15:0] first;
+  logic [WIDTH/4-1:0] first;
 
   always_ff @(posedge select_clk) begin
     first <= select_next;
@@ -101,11 +108,11 @@ module sram_data_wide
 
   // Second select for the scrubber's second lane
   if (LANES == 2) begin : gen_second
-    logic        second_clk;
-    logic [15:0] second_next;
+    logic               second_clk;
+    logic [WIDTH/4-1:0] second_next;
 
     always_comb begin
-      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      for (int bit_index = 0; bit_index < WIDTH / 4; bit_index++) begin
         second_next[bit_index] = |(second_select & column[4*bit_index +: 4]);
       end
     end
@@ -117,7 +124,7 @@ module sram_data_wide
       .gated_clk(second_clk)
     );
 
-    logic [15:0] second;
+    logic [WIDTH/4-1:0] second;
 
     always_ff @(posedge second_clk) begin
       second <= second_next;
@@ -130,7 +137,7 @@ module sram_data_wide
   logic mismatch;
   logic fail_next;
 
-  assign mismatch = bist_check && (column != {64{bist_expected}});
+  assign mismatch = bist_check && (column != {WIDTH{bist_expected}});
   assign fail_next = !bist_clear && (bist_fail || mismatch);
 
   tmr_reg #(.WIDTH(1)) u_fail (

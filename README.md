@@ -64,8 +64,6 @@ Open:
   (run cts-trial-1), and routing, fill and the GDS with seal ring and fill
   have not run. Hold, skew, slew at the macro pins,
   drop, DRC and LVS are therefore still to come.
-- `sram_data_wide` and `sram_data_narrow` repeat most of their text and
-  are candidates for one wrapper before RTL freeze.
 - 260 macro input pins miss their 0.6 ns slew limit and 20 output pads miss
   their own capacitance and slew limits under the 10 pF board load after
   placement. The pads need `[[timing.macro_pin]]` entries.
