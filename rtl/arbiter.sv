@@ -22,8 +22,10 @@ module arbiter
   input  logic [15:0] inject_tag_mask,
 
   // Head request
-  input  logic        head_valid,
-  input  logic [3:0]  head_opcode,
+  input  logic        head_read,
+  input  logic        head_write,
+  input  logic        head_invalidate,
+  input  logic        head_fill,
   input  logic [23:0] head_address,
   input  logic [7:0]  head_mask,
   input  logic [3:0][63:0] head_words,
@@ -133,20 +135,12 @@ module arbiter
   access_t   next;
   logic [LANES-1:0][78:0] codeword_next;
   logic [63:0] tag_value_next;
-  logic [3:0]  part_disagree;
+  logic [4:0]  part_disagree;
 
   // Head request fields
-  logic        head_read;
-  logic        head_write;
-  logic        head_invalidate;
-  logic        head_fill;
   logic [13:0] head_tag;
   logic [9:0]  head_row;
 
-  assign head_read = head_valid && head_opcode == OP_READ;
-  assign head_write = head_valid && head_opcode == OP_WRITE;
-  assign head_invalidate = head_valid && head_opcode == OP_INVALIDATE;
-  assign head_fill = head_valid && head_opcode == OP_FILL;
   assign head_tag = head_address[23:10];
   assign head_row = head_address[9:0];
 
@@ -204,10 +198,18 @@ module arbiter
                             <= 4'(ERROR_DEPTH);
 
   // Retirement waits until no lookup of its set can still act on the old tags
-  logic retire_ready;
+  // P0's lookup set is compared from a copy of its own, because P0's row
+  // fans out to every macro and stage and arrives late here.
+  typedef struct packed {
+    logic       lookup;
+    logic [7:0] set;
+  } lookup_set_t;
+
+  lookup_set_t p0_lookup_set;
+  logic        retire_ready;
 
   assign retire_ready = retire_valid && !set_held && !retire_set_busy
-                        && !(p0.lookup && p0.row[9:2] == retire_set);
+                        && !(p0_lookup_set.lookup && p0_lookup_set.set == retire_set);
   assign scrub_set_held = retire_valid && scrub_row[9:2] == retire_set;
 
   // Host lookup admission
@@ -248,151 +250,194 @@ module arbiter
   assign fill_word = fill.active ? fill.step[1:0] : 2'd0;
   assign fill_codeword = {head_checks[fill_word], head_words[fill_word]};
 
-  // Choose the next P0 access
+  // One-hot turns, in priority order
+  // The retirement, the head and the scrub lookup wait for checks made in
+  // other units, so every turn is decided once here and the access is merged
+  // from the turns in one level, rather than through a chain of selects.
+  logic slot_open;
+  logic head_open;
+  logic head_ready;
+  logic clear_turn;
+  logic host_turn;
+  logic retire_turn;
+  logic step_turn;
+  logic fill_turn;
+  logic lookup_turn;
+  logic scrub_slot_turn;
+  logic scrub_turn;
+  logic last_step;
+  logic fill_tag_turn;
+
+  assign slot_open = !clear_active && run && !host_slot_valid;
+  assign head_open = slot_open && !retire_ready && !fill.active;
+  assign head_ready = fill_ready || lookup_ready;
+  assign clear_turn = clear_active;
+  assign host_turn = !clear_active && run && host_slot_valid;
+  assign retire_turn = slot_open && retire_ready;
+  assign step_turn = slot_open && !retire_ready && fill.active;
+  assign fill_turn = head_open && fill_ready;
+  assign lookup_turn = head_open && lookup_ready;
+  assign scrub_slot_turn = head_open && !head_ready && scrub_slot_valid;
+  assign scrub_turn = head_open && !head_ready && !scrub_slot_valid && scrub_valid;
+  assign last_step = fill.step == 3'd4;
+  assign fill_tag_turn = step_turn && last_step;
+
+  // Clear every column of the data row and its tag row in all copies
+  access_t clear_access;
+
   always_comb begin
-    next = '0;
-    codeword_next = '0;
-    tag_value_next = '0;
-    fill_next = fill;
-    head_done = 1'b0;
-    allocate = 1'b0;
-    slot_clear = 1'b0;
-    slot_clear_entry = host_slot.entry;
-    fill_start = 1'b0;
-    release_entry = 1'b0;
-    release_index = fill_index;
-    host_slot_pop = 1'b0;
-    retire_landed = 1'b0;
-    scrub_grant = 1'b0;
-    scrub_slot_pop = 1'b0;
-    read_event = 1'b0;
-    write_event = 1'b0;
-    invalidate_event = 1'b0;
-    fill_event = 1'b0;
-    fill_dropped = 1'b0;
-    data_injected = 1'b0;
-    tag_injected = 1'b0;
+    clear_access = '0;
+    clear_access.row = clear_row;
+    clear_access.data_write = 1'b1;
+    clear_access.data_ways = 4'b1111;
+    clear_access.tag_write = 1'b1;
+    clear_access.tag_ways = 4'b1111;
+    clear_access.tag_bits = 16'hFFFF;
+  end
 
-    if (fill_drop) begin
-      head_done = 1'b1;
-      fill_dropped = 1'b1;
-      release_entry = fill_match;
+  // Host write slot, a dropped tag write leaving P0 idle
+  access_t host_access;
+
+  always_comb begin
+    host_access = '0;
+    if (!host_slot.tag_write) begin
+      host_access.row = host_slot.row;
+      host_access.data_write = 1'b1;
+      host_access.data_ways = 4'b0001 << host_slot.way;
+    end else if (!(host_slot.droppable && host_slot.clobbered)) begin
+      host_access.row = host_slot.row;
+      host_access.tag_write = 1'b1;
+      host_access.tag_ways = 4'b0001 << host_slot.way;
+      host_access.tag_bits = 16'h4000;
     end
+  end
 
-    if (clear_active) begin
-      // Clear every column of the data row and its tag row in all copies
-      next.row = clear_row;
-      next.data_write = 1'b1;
-      next.data_ways = 4'b1111;
-      next.tag_write = 1'b1;
-      next.tag_ways = 4'b1111;
-      next.tag_bits = 16'hFFFF;
-    end else if (!run) begin
-      // Keep the functional ports idle around MBIST
-      next = '0;
-    end else if (host_slot_valid) begin
-      host_slot_pop = 1'b1;
-      slot_clear = host_slot.has_entry;
-      if (!host_slot.tag_write) begin
-        next.row = host_slot.row;
-        next.data_write = 1'b1;
-        next.data_ways = 4'b0001 << host_slot.way;
-        codeword_next[0] = slot_data ^ data_pattern;
-        data_injected = inject_data_now;
-      end else if (!(host_slot.droppable && host_slot.clobbered)) begin
-        next.row = host_slot.row;
-        next.tag_write = 1'b1;
-        next.tag_ways = 4'b0001 << host_slot.way;
-        next.tag_bits = 16'h4000;
-      end
-    end else if (retire_ready) begin
-      retire_landed = 1'b1;
-      next.row = {retire_set, 2'b00};
-      next.tag_write = 1'b1;
-      next.tag_ways = 4'b0001 << retire_way;
-      next.tag_bits = 16'hC000;
-      tag_value_next = {4{16'h8000}};
-    end else if (fill.active) begin
-      next.row = {head_row[9:2], fill.step[1:0]};
-      if (fill.step == 3'd4) begin
-        next.tag_write = 1'b1;
-        next.tag_ways = 4'b0001 << fill.way;
-        next.tag_bits = 16'hFFFF;
-        next.tag_inject = inject_tag_now ? 3'b001 << inject_tag_copy : 3'b000;
-        tag_value_next = {4{2'b01, head_tag}};
-        tag_injected = inject_tag_now;
-        fill_next.active = 1'b0;
-        head_done = 1'b1;
-        slot_clear = 1'b1;
-        slot_clear_entry = fill.entry;
-        release_entry = 1'b1;
-        release_index = fill.index;
-        fill_event = 1'b1;
-      end else begin
-        next.data_write = 1'b1;
-        next.data_ways = 4'b0001 << fill.way;
-        codeword_next[0] = fill_codeword;
-        fill_next.step = fill.step + 3'd1;
-      end
-    end else if (fill_ready) begin
+  // Retirement
+  access_t retire_access;
+
+  always_comb begin
+    retire_access = '0;
+    retire_access.row = {retire_set, 2'b00};
+    retire_access.tag_write = 1'b1;
+    retire_access.tag_ways = 4'b0001 << retire_way;
+    retire_access.tag_bits = 16'hC000;
+  end
+
+  // Fill step, words 1 to 3 and then the tag
+  access_t step_access;
+
+  always_comb begin
+    step_access = '0;
+    step_access.row = {head_row[9:2], fill.step[1:0]};
+    if (last_step) begin
+      step_access.tag_write = 1'b1;
+      step_access.tag_ways = 4'b0001 << fill.way;
+      step_access.tag_bits = 16'hFFFF;
+      step_access.tag_inject = inject_tag_now ? 3'b001 << inject_tag_copy : 3'b000;
+    end else begin
+      step_access.data_write = 1'b1;
+      step_access.data_ways = 4'b0001 << fill.way;
+    end
+  end
+
+  // Head, a fill's first word or a host lookup
+  access_t head_access;
+
+  always_comb begin
+    head_access = '0;
+    head_access.row = head_row;
+    if (head_fill) begin
       // Word 0 goes in the same cycle as the acceptance
-      fill_start = 1'b1;
-      allocate = 1'b1;
+      head_access.data_write = 1'b1;
+      head_access.data_ways = 4'b0001 << fill_way;
+    end else begin
+      head_access.lookup = 1'b1;
+      head_access.kind = head_read ? LOOKUP_READ : head_write ? LOOKUP_WRITE : LOOKUP_INVALIDATE;
+      head_access.tag = head_tag;
+      head_access.entry = free_entry;
+      head_access.data_read = !head_invalidate;
+      head_access.tag_read = 1'b1;
+    end
+  end
+
+  // Scrub write slot
+  access_t scrub_slot_access;
+
+  always_comb begin
+    scrub_slot_access = '0;
+    scrub_slot_access.row = scrub_slot.row;
+    scrub_slot_access.data_write = |scrub_data_ways;
+    scrub_slot_access.data_ways = scrub_data_ways;
+    scrub_slot_access.data_pair = LANES == 2;
+    if (scrub_rewrite) begin
+      scrub_slot_access.tag_write = 1'b1;
+      scrub_slot_access.tag_ways = 4'b1111;
+      scrub_slot_access.tag_bits = 16'hFFFF;
+    end else if (scrub_invalidate_ways != 4'b0000) begin
+      scrub_slot_access.tag_write = 1'b1;
+      scrub_slot_access.tag_ways = scrub_invalidate_ways;
+      scrub_slot_access.tag_bits = 16'h4000;
+    end
+  end
+
+  // Scrub lookup
+  access_t scrub_access;
+
+  always_comb begin
+    scrub_access = '0;
+    scrub_access.lookup = 1'b1;
+    scrub_access.kind = LOOKUP_SCRUB;
+    scrub_access.row = scrub_row;
+    scrub_access.way = scrub_way;
+    scrub_access.last = scrub_last;
+    scrub_access.data_read = 1'b1;
+    scrub_access.tag_read = 1'b1;
+  end
+
+  // Merge the turns, P0 staying idle when none is taken
+  assign next = (clear_turn ? clear_access : '0) | (host_turn ? host_access : '0)
+                | (retire_turn ? retire_access : '0) | (step_turn ? step_access : '0)
+                | (fill_turn || lookup_turn ? head_access : '0)
+                | (scrub_slot_turn ? scrub_slot_access : '0) | (scrub_turn ? scrub_access : '0);
+
+  // Handshakes and events of the chosen turn
+  always_comb begin
+    fill_next = fill;
+    if (fill_tag_turn) begin
+      fill_next.active = 1'b0;
+    end else if (step_turn) begin
+      fill_next.step = fill.step + 3'd1;
+    end else if (fill_turn) begin
       fill_next.active = 1'b1;
       fill_next.step = 3'd1;
       fill_next.index = fill_index;
       fill_next.way = fill_way;
       fill_next.entry = free_entry;
-      next.row = head_row;
-      next.data_write = 1'b1;
-      next.data_ways = 4'b0001 << fill_way;
-      codeword_next[0] = fill_codeword ^ data_pattern;
-      data_injected = inject_data_now;
-    end else if (lookup_ready) begin
-      head_done = 1'b1;
-      allocate = !head_read;
-      read_event = head_read;
-      write_event = head_write;
-      invalidate_event = head_invalidate;
-      next.lookup = 1'b1;
-      next.kind = head_read ? LOOKUP_READ : head_write ? LOOKUP_WRITE : LOOKUP_INVALIDATE;
-      next.tag = head_tag;
-      next.row = head_row;
-      next.entry = free_entry;
-      next.data_read = !head_invalidate;
-      next.tag_read = 1'b1;
-    end else if (scrub_slot_valid) begin
-      scrub_slot_pop = 1'b1;
-      next.row = scrub_slot.row;
-      next.data_write = |scrub_data_ways;
-      next.data_ways = scrub_data_ways;
-      next.data_pair = LANES == 2;
-      codeword_next = scrub_codeword;
-      if (scrub_rewrite) begin
-        next.tag_write = 1'b1;
-        next.tag_ways = 4'b1111;
-        next.tag_bits = 16'hFFFF;
-        tag_value_next = scrub_tag_value;
-      end else if (scrub_invalidate_ways != 4'b0000) begin
-        next.tag_write = 1'b1;
-        next.tag_ways = scrub_invalidate_ways;
-        next.tag_bits = 16'h4000;
-      end
-    end else if (scrub_valid) begin
-      scrub_grant = 1'b1;
-      next.lookup = 1'b1;
-      next.kind = LOOKUP_SCRUB;
-      next.row = scrub_row;
-      next.way = scrub_way;
-      next.last = scrub_last;
-      next.data_read = 1'b1;
-      next.tag_read = 1'b1;
     end
-
-    // Clear an injection flag once its arm bit is seen low
-    injected_next.data = inject_data_arm && (injected.data || data_injected);
-    injected_next.tag = inject_tag_arm && (injected.tag || tag_injected);
   end
+
+  assign head_done = fill_drop || fill_tag_turn || lookup_turn;
+  assign allocate = fill_turn || (lookup_turn && !head_read);
+  assign slot_clear = (host_turn && host_slot.has_entry) || fill_tag_turn;
+  assign slot_clear_entry = fill_tag_turn ? fill.entry : host_slot.entry;
+  assign fill_start = fill_turn;
+  assign release_entry = (fill_drop && fill_match) || fill_tag_turn;
+  assign release_index = fill_tag_turn ? fill.index : fill_index;
+  assign host_slot_pop = host_turn;
+  assign retire_landed = retire_turn;
+  assign scrub_slot_pop = scrub_slot_turn;
+  assign scrub_grant = scrub_turn;
+  assign read_event = lookup_turn && head_read;
+  assign write_event = lookup_turn && head_write;
+  assign invalidate_event = lookup_turn && head_invalidate;
+  assign fill_event = fill_tag_turn;
+  assign fill_dropped = fill_drop;
+  assign data_injected = inject_data_now && ((host_turn && !host_slot.tag_write) || fill_turn);
+  assign tag_injected = inject_tag_now && fill_tag_turn;
+
+  // Clear an injection flag once its arm bit is seen low
+  assign injected_next.data = inject_data_arm && (injected.data || data_injected);
+  assign injected_next.tag = inject_tag_arm && (injected.tag || tag_injected);
 
   // P0 request register
   tmr_reg #(.WIDTH($bits(access_t))) u_p0 (
@@ -404,19 +449,71 @@ module arbiter
     .disagree(part_disagree[0])
   );
 
+  tmr_reg #(.WIDTH($bits(lookup_set_t))) u_p0_lookup_set (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .load    (1'b1),
+    .d       ({next.lookup, next.row[9:2]}),
+    .q       (p0_lookup_set),
+    .disagree(part_disagree[4])
+  );
+
+  // Write data of P0
+  // The data path reads the codeword only in a data write (lane 1 only in a
+  // paired scrub write), and the tag path reads the tag value and injection
+  // field only in a tag write. Each is therefore loaded on a wider enable
+  // than its write, from a select that leaves out every turn that writes
+  // nothing of its kind.
+  logic codeword_load;
+  logic tag_value_load;
+
+  assign codeword_load = clear_active || (run && (host_slot_valid ? !host_slot.tag_write
+                         : fill.active ? !last_step : head_fill || scrub_slot_valid));
+  assign tag_value_load = clear_active || (run && (host_slot_valid ? host_slot.tag_write
+                          : retire_valid || (fill.active ? last_step : scrub_slot_valid)));
+
+  // Codeword selects
+  logic        codeword_host;
+  logic        codeword_fill;
+  logic        codeword_scrub;
+  logic [78:0] fill_pattern;
+
+  assign codeword_host = !clear_active && host_slot_valid;
+  assign codeword_fill = !clear_active && !host_slot_valid && (fill.active || fill_ready);
+  assign codeword_scrub = !clear_active && !host_slot_valid && !fill.active && !fill_ready;
+  assign fill_pattern = fill.active ? 79'd0 : data_pattern;
+
+  always_comb begin
+    codeword_next = scrub_codeword;
+    codeword_next[0] = (codeword_host ? slot_data ^ data_pattern : 79'd0)
+                       | (codeword_fill ? fill_codeword ^ fill_pattern : 79'd0)
+                       | (codeword_scrub ? scrub_codeword[0] : 79'd0);
+  end
+
+  // Tag value selects
+  logic tag_value_retire;
+  logic tag_value_fill;
+  logic tag_value_scrub;
+
+  assign tag_value_retire = !clear_active && !host_slot_valid && retire_ready;
+  assign tag_value_fill = !clear_active && !host_slot_valid && !retire_ready && fill.active;
+  assign tag_value_scrub = !clear_active && !host_slot_valid && !retire_ready && !fill.active && scrub_rewrite;
+  assign tag_value_next = (tag_value_retire ? {4{16'h8000}} : 64'd0) | (tag_value_fill ? {4{2'b01, head_tag}} : 64'd0)
+                          | (tag_value_scrub ? scrub_tag_value : 64'd0);
+
   logic codeword_clk;
   logic tag_value_clk;
 
   clock_gate u_codeword_gate (
     .clk      (clk),
-    .enable   (next.data_write),
+    .enable   (codeword_load),
     .scan_en  (scan_en),
     .gated_clk(codeword_clk)
   );
 
   clock_gate u_tag_value_gate (
     .clk      (clk),
-    .enable   (next.tag_write),
+    .enable   (tag_value_load),
     .scan_en  (scan_en),
     .gated_clk(tag_value_clk)
   );

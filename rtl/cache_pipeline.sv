@@ -113,8 +113,10 @@ module cache_pipeline
   );
 
   // Request decode
-  logic        head_valid;
-  logic [3:0]  head_opcode;
+  logic        head_read;
+  logic        head_write;
+  logic        head_invalidate;
+  logic        head_fill;
   logic [23:0] head_address;
   logic [7:0]  head_mask;
   logic [3:0][63:0] head_words;
@@ -126,23 +128,25 @@ module cache_pipeline
   logic        request_disagree;
 
   request u_request (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .rx_empty      (rx_empty),
-    .rx_flit       (rx_flit),
-    .rx_pop        (rx_pop),
-    .head_done     (head_done),
-    .head_valid    (head_valid),
-    .head_opcode   (head_opcode),
-    .head_address  (head_address),
-    .head_mask     (head_mask),
-    .head_words    (head_words),
-    .head_checks   (head_checks),
-    .next_line     (next_line),
-    .idle          (request_idle),
-    .protocol_error(protocol_error),
-    .disagree      (request_disagree)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .rx_empty       (rx_empty),
+    .rx_flit        (rx_flit),
+    .rx_pop         (rx_pop),
+    .head_done      (head_done),
+    .head_read      (head_read),
+    .head_write     (head_write),
+    .head_invalidate(head_invalidate),
+    .head_fill      (head_fill),
+    .head_address   (head_address),
+    .head_mask      (head_mask),
+    .head_words     (head_words),
+    .head_checks    (head_checks),
+    .next_line      (next_line),
+    .idle           (request_idle),
+    .protocol_error (protocol_error),
+    .disagree       (request_disagree)
   );
 
   // Scoreboard
@@ -307,8 +311,10 @@ module cache_pipeline
     .inject_tag_arm   (cfg.inject_tag_arm),
     .inject_tag_copy  (cfg.inject_tag_copy),
     .inject_tag_mask  (cfg.inject_tag_mask),
-    .head_valid       (head_valid),
-    .head_opcode      (head_opcode),
+    .head_read        (head_read),
+    .head_write       (head_write),
+    .head_invalidate  (head_invalidate),
+    .head_fill        (head_fill),
     .head_address     (head_address),
     .head_mask        (head_mask),
     .head_words       (head_words),

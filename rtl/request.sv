@@ -14,8 +14,10 @@ module request
 
   // Head request, held until the arbiter is done with it
   input  logic        head_done,
-  output logic        head_valid,
-  output logic [3:0]  head_opcode,
+  output logic        head_read,
+  output logic        head_write,
+  output logic        head_invalidate,
+  output logic        head_fill,
   output logic [23:0] head_address,
   output logic [7:0]  head_mask,
   output logic [3:0][63:0] head_words,
@@ -29,6 +31,10 @@ module request
 
   typedef struct packed {
     logic        valid;
+    logic        read;
+    logic        write;
+    logic        invalidate;
+    logic        fill;
     logic        assembling;
     logic [3:0]  opcode;
     logic [3:0]  flit_index;
@@ -90,6 +96,13 @@ module request
         head_next.valid = 1'b1;
       end
     end
+
+    // Decode the kind of a held head as it is loaded
+    // The arbiter's choice waits on these, so they come straight from the voter.
+    head_next.read = head_next.valid && head_next.opcode == OP_READ;
+    head_next.write = head_next.valid && head_next.opcode == OP_WRITE;
+    head_next.invalidate = head_next.valid && head_next.opcode == OP_INVALIDATE;
+    head_next.fill = head_next.valid && head_next.opcode == OP_FILL;
   end
 
   logic head_disagree;
@@ -168,8 +181,10 @@ module request
   end
 
   assign next_line = head_next.address[23:2];
-  assign head_valid = head.valid;
-  assign head_opcode = head.opcode;
+  assign head_read = head.read;
+  assign head_write = head.write;
+  assign head_invalidate = head.invalidate;
+  assign head_fill = head.fill;
   assign head_address = head.address;
   assign idle = !head.valid && !head.assembling;
   assign disagree = head_disagree;
