@@ -66,7 +66,7 @@ set_wire_rc -clock -layers $clock_layers
 # clusters take 8 sinks at most and buffers are set along long branches.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_max_diameter $cts_cluster_diameter -sink_clustering_levels $cts_cluster_levels \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 
 # Join the input of every inverter that the tree builder cloned

@@ -69,12 +69,15 @@ set max_routing_layer Metal5
 set setup_margin 0.0
 
 # Clock tree
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+# Sizes 8 and 16 with three levels of sink clusters took the core skew from
+# 0.749 to 0.583 ns on one placement, against 0.622 with sizes 4 and 8
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_inverter sg13g2_inv_4
 # Liberty's fanout limit of 8 binds the leaf clusters
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 40
+set cts_cluster_levels 3
 set cts_buffer_distance 100
 # Clock wires are estimated, and routed, on these layers
 set clock_layers {Metal4 Metal5}
