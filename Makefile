@@ -34,7 +34,7 @@ include model/model.mk
 # Rebuild every result to GDS, run signoff in full, then the own checks
 # A failing signoff run still leaves its report, and the own checks run after it.
 SIGNOFF_OUT := build/signoff/colfax_l2c
-.PHONY: signoff signoff-run own-checks check-final-targets check-final-skew check-scan check-reset
+.PHONY: signoff signoff-run own-checks check-final-targets check-final-skew check-scan check-reset check-drop
 signoff: $(FLOW_OUT)/final.gds timing-final
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -44,7 +44,7 @@ signoff: $(FLOW_OUT)/final.gds timing-final
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
 
-own-checks: check-final-targets check-final-skew check-scan check-reset core-bench
+own-checks: check-final-targets check-final-skew check-scan check-reset check-drop core-bench
 
 check-final-targets: $(FLOW_OUT)/final.odb
 	$(FLOW_STAGE) check_final_targets $(FLOW_ODB_PYTHON) flow/check_targets.py $<
@@ -58,3 +58,9 @@ check-scan: $(FLOW_OUT)/final.odb
 check-reset: $(FLOW_OUT)/final.odb
 	tests/reset/run.sh $(FLOW_OUT)/synth.v
 	tests/reset/run.sh $<
+
+# Static drop at 1.25 times the workload's power, with its maps
+check-drop: $(FLOW_OUT)/final.odb
+	$(FLOW_STAGE) drop_activity flow/drop_activity.sh $< $(FLOW_OUT)/drop
+	$(FLOW_STAGE) drop env FLOW_DROP_DB=$< $(FLOW_OPENROAD) flow/drop.tcl
+	grep -E "^drop: (VDD|VSS) |^drop: (PASS|FAIL)$$" $(FLOW_OUT)/logs/drop.log
