@@ -100,7 +100,7 @@
       "+test=scrub",
       "+test=flow",
       "+test=workload",
-      "+test=directed",
+      "+test=directed+pipeline",
       "+test=random"
     ]
   },

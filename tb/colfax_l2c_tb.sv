@@ -195,6 +195,16 @@ module colfax_l2c_tb;
     return copy;
   endfunction
 
+  // Leave the model alone for a free read until the run judges its response
+  function automatic read_expect free_read(logic [23:0] address);
+    read_expect expect_read;
+    expect_read = new(address);
+    expect_read.free = 1'b1;
+    expect_read.optional = model.uncertain;
+    expect_read.data = model.memory_word(address);
+    return expect_read;
+  endfunction
+
   // Apply a message to the model in arrival order and build its flits
   function automatic void begin_message(host_request message, realtime edge_time);
     logic [63:0] words[4];
@@ -215,7 +225,8 @@ module colfax_l2c_tb;
         fail("bench: only reads may follow an uncorrectable read to its line");
       case (message.kind)
         MSG_READ: begin
-          message.result = model.read(message.address);
+          if (message.free) message.result = free_read(message.address);
+          else message.result = model.read(message.address);
           message.has_result = 1'b1;
           message.result.sent_time = edge_time;
           if (message.result.reasons[REASON_UNCORRECTABLE]) doomed_time = edge_time;
@@ -283,7 +294,9 @@ module colfax_l2c_tb;
       flit = '0;
       // A flag, not a null handle check, since Verilator 5.046 dropped that check from this condition
       if (!sending && !host_hold && start_allowed(edge_time)) begin
-        if (host_queue.size() > 0) begin
+        if (host_queue.size() > 0 && host_queue[0].idle_before > 0) begin
+          host_queue[0].idle_before--;
+        end else if (host_queue.size() > 0) begin
           next_message = host_queue.pop_front();
           begin_message(next_message, edge_time);
         end else if (filler_on && filler.size() > 0) begin
@@ -349,6 +362,10 @@ module colfax_l2c_tb;
     expect_read.header = header;
     expect_read.header_time = launch_time;
     if (expect_read.either) model.resolve_either(expect_read, header[31:28] == RESP_HIT);
+    if (expect_read.free) begin
+      take_free_header(expect_read, header);
+      return;
+    end
     case (expect_read.outcome)
       OUTCOME_HIT: begin
         if (header[31:28] != RESP_HIT || header[27:25] != 3'b000 || header[24] != expect_read.corrected)
@@ -373,6 +390,28 @@ module colfax_l2c_tb;
         if (header[31:28] != RESP_MISS_NO_FILL || header[27:26] != 2'b00 || !expect_read.reasons[header[25:24]])
           fail($sformatf("read %h: header %h, expected miss with no fill, reasons %b", expect_read.address, header, expect_read.reasons));
       end
+    endcase
+  endfunction
+
+  // Record the response of a free read, which the run judges once it is answered
+  function automatic void take_free_header(read_expect expect_read, logic [31:0] header);
+    case (header[31:28])
+      RESP_HIT: begin
+        expect_read.outcome = OUTCOME_HIT;
+        expect_read.corrected = header[24];
+        if (header[27:25] != 3'b000) fail($sformatf("read %h: hit header %h with bits 27:25 set", expect_read.address, header));
+      end
+      RESP_MISS_FILL: begin
+        expect_read.outcome = OUTCOME_MISS_FILL;
+        expect_read.victim = int'(header[25:24]);
+        if (header[27:26] != 2'b00) fail($sformatf("read %h: miss header %h with bits 27:26 set", expect_read.address, header));
+      end
+      RESP_MISS_NO_FILL: begin
+        expect_read.outcome = OUTCOME_NO_FILL;
+        expect_read.reasons = 4'b0001 << header[25:24];
+        if (header[27:26] != 2'b00) fail($sformatf("read %h: miss header %h with bits 27:26 set", expect_read.address, header));
+      end
+      default: fail($sformatf("read %h: header %h of no response type", expect_read.address, header));
     endcase
   endfunction
 
@@ -2587,34 +2626,311 @@ module colfax_l2c_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // pipeline
+  //--------------------------------------------------------------------------
+  localparam realtime SPI_LAST_WRITE_EDGE = SPI_SELECT_SETUP + 39.0 * 2.0 * SPI_HALF;
+  localparam int OFFSETS = 9;
+  localparam int ENABLE_STEPS = 17;
+  localparam realtime ENABLE_FIRST = 7.0 * LINK_PERIOD;
+  localparam realtime ENABLE_STEP = LINK_PERIOD / 2.0;
+
+  // An error slot lands at P6, six core cycles after its read entered P0, so a lookup sent up to
+  // three link cycles after that read can still see the old tag row
+  localparam int SLOT_WINDOW = 3;
+
+  int fills_installed = 0;
+  int fills_dropped = 0;
+  int second_misses = 0;
+  int third_hits = 0;
+  int third_before = 0;
+  int third_after = 0;
+
+  // Check that the fill counts once. The interface lets it be dropped, when the retirement marks its
+  // entry stale first, or installed and then retired with the way, so only the sum is fixed.
+  task automatic judge_fill(int fills, int dropped, string what);
+    logic [31:0] installed;
+    logic [31:0] discarded;
+    read_register(REG_COUNTER_BASE + 7'(CNT_FILLS), installed);
+    read_register(REG_COUNTER_BASE + 7'(CNT_FILLS_DROPPED), discarded);
+    if (int'(installed) - fills + int'(discarded) - dropped != 1) begin
+      fail($sformatf("%s: FILLS went from %0d to %0d and FILLS_DROPPED from %0d to %0d, expected one more in all",
+                     what, fills, installed, dropped, discarded));
+    end else if (int'(installed) > fills) begin
+      fills_installed++;
+      note($sformatf("%s: fill installed, then retired with its way", what));
+    end else begin
+      fills_dropped++;
+      note($sformatf("%s: fill dropped", what));
+    end
+    model.adopt(CNT_FILLS, int'(installed[15:0]));
+    model.adopt(CNT_FILLS_DROPPED, int'(discarded[15:0]));
+  endtask
+
+  // Put B in way 0 with one bad bit in word 0, reserve ways 1 to 3 with misses whose fills are held
+  // back, and miss A, whose only usable victim is then way 0
+  task automatic set_up_victim(int set, output logic [21:0] line_b, output logic [21:0] line_a);
+    host_request message;
+    line_b = line_address(60, set);
+    line_a = line_address(61, set);
+    arm_changed(64'h0000_0000_0000_0400, 15'h0);
+    cache_line(line_b);
+    if (model.find_way(line_b) != 0) fail($sformatf("bench: B of set %0d not in way 0", set));
+    auto_fill = 1'b0;
+    for (int tag = 62; tag < 65; tag++) void'(send_read(word_address(tag, set, 1)));
+    message = send_read({line_a, 2'd2});
+    settle();
+    require_outcome(message, OUTCOME_MISS_FILL, $sformatf("miss of A in set %0d", set));
+    if (message.has_result && message.result.received && message.result.victim != 0)
+      fail($sformatf("miss of A in set %0d took way %0d, not way 0", set, message.result.victim));
+  endtask
+
+  // Read A while ways 1 to 3 are still reserved, which finds no way unless A sits in the retired way.
+  // Then release the reserved ways and read A and B again, whose victims the model keeps off way 0.
+  task automatic check_retired_victim(int set, logic [21:0] line_b, logic [21:0] line_a);
+    host_request message;
+    message = send_read({line_a, 2'd1});
+    settle();
+    require_reason(message, REASON_NO_WAY, $sformatf("read of A in set %0d after the collision", set));
+    for (int tag = 62; tag < 65; tag++) void'(send_fill(line_address(tag, set)));
+    settle();
+    auto_fill = 1'b1;
+    read_line(line_a);
+    void'(send_read({line_b, 2'd1}));
+    settle();
+    expect_register(REG_RETIRE_LOG, model.retire_log, 32'hFFFF_FFFF, $sformatf("RETIRE_LOG after set %0d", set));
+  endtask
+
+  // Read B's bad word, which retires way 0 at threshold 1, with the fill of A right behind it
+  task automatic retiring_read_then_fill(int set, int offset, bit queued);
+    logic [21:0] line_b;
+    logic [21:0] line_a;
+    host_request read_b;
+    host_request fill_a;
+    host_request tail[$];
+    int fills;
+    int dropped;
+
+    set_up_victim(set, line_b, line_a);
+    fills = model.count_low[CNT_FILLS];
+    dropped = model.count_low[CNT_FILLS_DROPPED];
+    read_b = read_template({line_b, 2'd0});
+    fill_a = new(MSG_FILL, {2'b00, line_a});
+
+    // Queued, both wait in the receive FIFO behind held responses, so the core takes the fill's flits
+    // right after the read. Otherwise the fill's header follows the read after offset idle link cycles.
+    if (queued) begin
+      tail.delete();
+      tail.push_back(read_b);
+      tail.push_back(fill_a);
+      read_filler(1, 250);
+      backlog(tail);
+    end else begin
+      fill_a.idle_before = offset;
+      host_queue.push_back(read_b);
+      host_queue.push_back(fill_a);
+      settle();
+    end
+    require_outcome(read_b, OUTCOME_HIT, $sformatf("read of B in set %0d", set));
+    judge_fill(fills, dropped, queued ? $sformatf("set %0d, queued", set) : $sformatf("set %0d, offset %0d", set, offset));
+    check_retired_victim(set, line_b, line_a);
+  endtask
+
+  // Release the retirement of B's place by RETIRE_ENABLE, with its last SPI edge delay ns after the
+  // fill's header. The link alone cannot bring the fill's rows ahead of a read's retirement, since the
+  // core takes the fill's nine flits only after the read, so SPI places the retirement among them.
+  task automatic fill_against_enable(int set, realtime delay);
+    logic [21:0] line_b;
+    logic [21:0] line_a;
+    host_request message;
+    host_request fill_a;
+    realtime start;
+    int fills;
+    int dropped;
+
+    set_control(32'h0);
+    set_up_victim(set, line_b, line_a);
+    message = send_read({line_b, 2'd0});
+    settle();
+    require_outcome(message, OUTCOME_HIT, $sformatf("read of B in set %0d", set));
+    if (model.retired[set][0]) fail("bench: way retired with RETIRE_ENABLE clear");
+    fills = model.count_low[CNT_FILLS];
+    dropped = model.count_low[CNT_FILLS_DROPPED];
+    fill_a = new(MSG_FILL, {2'b00, line_a});
+
+    // Start the fill at a link edge far enough ahead for the SPI transfer to start before it
+    @(posedge rx_clk);
+    start = $realtime + 300.0 * LINK_PERIOD;
+    fork
+      begin
+        /* verilator lint_off ZERODLY */
+        #(start - 5.0 - $realtime);
+        /* verilator lint_on ZERODLY */
+        host_queue.push_back(fill_a);
+      end
+      begin
+        /* verilator lint_off ZERODLY */
+        #(start + delay - SPI_LAST_WRITE_EDGE - $realtime);
+        /* verilator lint_on ZERODLY */
+        set_control(CONTROL_RETIRE_ENABLE);
+        model.retire_reached();
+      end
+    join
+    settle();
+    if (fill_a.start_time - start > 0.001 || start - fill_a.start_time > 0.001) fail("bench: fill not sent at its edge");
+    judge_fill(fills, dropped, $sformatf("set %0d, RETIRE_ENABLE %0.0f ns after the fill header", set, delay));
+    check_retired_victim(set, line_b, line_a);
+  endtask
+
+  // Apply an answered free read to the model in request order and compare the outcomes
+  function automatic void in_request_order(host_request message, string what);
+    read_expect model_read;
+    string problem;
+    model_read = model.read(message.address);
+    if (model_read.outcome != message.result.outcome) begin
+      fail($sformatf("%s: header %h, but outcome %0d in request order", what, message.result.header, model_read.outcome));
+    end else if (model_read.outcome == OUTCOME_NO_FILL && (model_read.reasons & message.result.reasons) == 0) begin
+      fail($sformatf("%s: header %h, expected reasons %b", what, message.result.header, model_read.reasons));
+    end else if (model_read.outcome == OUTCOME_MISS_FILL) begin
+      problem = model.take_victim(model_read, message.result.victim);
+      if (problem != "") fail($sformatf("%s: %s", what, problem));
+    end
+  endfunction
+
+  // Read A's bad word twice, the first read invalidating A and the second retiring way 0 at threshold 2,
+  // and read a clean word of A gap idle link cycles later
+  task automatic lookup_between_slots(int set, int gap);
+    logic [21:0] line;
+    host_request first;
+    host_request second;
+    host_request third;
+    read_expect replay;
+    bit second_failed;
+    string what;
+
+    line = line_address(70, set);
+    what = $sformatf("set %0d, gap %0d", set, gap);
+    arm_changed(64'h0000_0000_0001_0101, 15'h0);
+    cache_line(line);
+    if (model.find_way(line) != 0) fail($sformatf("bench: A of set %0d not in way 0", set));
+    auto_fill = 1'b0;
+    first = send_read({line, 2'd0});
+    second = send_read({line, 2'd0});
+    second.free = 1'b1;
+    third = send_read({line, 2'd1});
+    third.free = 1'b1;
+    third.idle_before = gap;
+    settle();
+    require_reason(first, REASON_UNCORRECTABLE, $sformatf("first read, %s", what));
+    if (!answered(second) || !answered(third)) begin
+      fail($sformatf("%s: second or third read not answered", what));
+      return;
+    end
+
+    // Judge the free reads here instead of through the model's window behind an uncorrectable read
+    model.doomed = 1'b0;
+
+    // Judge the second read, which saw way 0 before the first read's invalidation landed or after it
+    second_failed = second.result.outcome == OUTCOME_NO_FILL && second.result.reasons[REASON_UNCORRECTABLE];
+    if (second_failed && second.start_time - first.start_time > SLOT_WINDOW * LINK_PERIOD + 0.5) begin
+      fail($sformatf("second read, %s: uncorrectable %0.0f ns after the first", what, second.start_time - first.start_time));
+    end else if (second_failed) begin
+      void'(model.read_before_slot(second.address, 0));
+      if (!model.retired[set][0]) fail("bench: second failure did not retire way 0");
+    end else if (second.result.outcome == OUTCOME_MISS_FILL) begin
+      second_misses++;
+      in_request_order(second, $sformatf("second read, %s", what));
+    end else begin
+      fail($sformatf("second read, %s: header %h", what, second.result.header));
+    end
+
+    // Judge the third read. The interface leaves its outcome free: a hit while the old tag row can
+    // still be seen, way 0 as victim before the retirement lands, which must then drop the fill, or
+    // the outcome in request order. The fill and the reads of A below check that way 0 stays retired.
+    if (third.result.outcome == OUTCOME_HIT) begin
+      if (!second_failed || third.start_time - first.start_time > SLOT_WINDOW * LINK_PERIOD + 0.5) begin
+        fail($sformatf("third read, %s: hit %0.0f ns after the uncorrectable read", what, third.start_time - first.start_time));
+      end else begin
+        replay = model.read_before_slot(third.address, 0);
+        if (replay.outcome != OUTCOME_HIT || replay.corrected != third.result.corrected)
+          fail($sformatf("third read, %s: header %h, but the word in way 0 is %s", what, third.result.header,
+                         replay.outcome != OUTCOME_HIT ? "uncorrectable" : replay.corrected ? "corrected" : "clean"));
+        third_hits++;
+      end
+    end else if (second_failed && third.result.outcome == OUTCOME_MISS_FILL && third.result.victim == 0) begin
+      void'(model.miss_before_retirement(third.address, 0));
+      third_before++;
+      note($sformatf("%s: third read chose way 0 before its retirement landed", what));
+    end else begin
+      in_request_order(third, $sformatf("third read, %s", what));
+      if (second_failed) third_after++;
+    end
+
+    // Send the fills that were asked for, then read A again
+    if (second.result.outcome == OUTCOME_MISS_FILL) void'(send_fill(line));
+    if (third.result.outcome == OUTCOME_MISS_FILL) void'(send_fill(line));
+    settle();
+    check_counter(CNT_FILLS);
+    check_counter(CNT_FILLS_DROPPED);
+    auto_fill = 1'b1;
+    read_line(line);
+    settle();
+    expect_register(REG_RETIRE_LOG, model.retire_log, 32'hFFFF_FFFF, $sformatf("RETIRE_LOG after set %0d", set));
+  endtask
+
+  task automatic test_pipeline();
+    set_control(CONTROL_RETIRE_ENABLE);
+    cache_line(line_address(1, 250));
+
+    note("error slot of an older read against a fill: queued, then at offsets 0 to 8");
+    write_register(REG_RETIRE_THRESHOLD, 32'h1);
+    retiring_read_then_fill(100, 0, 1'b1);
+    for (int offset = 0; offset < OFFSETS; offset++) retiring_read_then_fill(101 + offset, offset, 1'b0);
+    note($sformatf("%0d fills installed and retired, %0d dropped", fills_installed, fills_dropped));
+    check_counters();
+    check_logs();
+
+    note($sformatf("retirement released by RETIRE_ENABLE %0.0f to %0.0f ns after the fill header",
+                   ENABLE_FIRST, ENABLE_FIRST + (ENABLE_STEPS - 1) * ENABLE_STEP));
+    fills_installed = 0;
+    fills_dropped = 0;
+    for (int step = 0; step < ENABLE_STEPS; step++) fill_against_enable(120 + step, ENABLE_FIRST + step * ENABLE_STEP);
+    note($sformatf("%0d fills installed and retired, %0d dropped", fills_installed, fills_dropped));
+    check_counters();
+    check_logs();
+
+    note("retirement between a lookup's P0 and P2: gaps 0 to 8");
+    write_register(REG_RETIRE_THRESHOLD, 32'h2);
+    for (int gap = 0; gap < OFFSETS; gap++) lookup_between_slots(180 + gap, gap);
+    note($sformatf("second read missed %0d times; third read hit %0d times, chose way 0 before the retirement %0d, after it %0d",
+                   second_misses, third_hits, third_before, third_after));
+    check_counters();
+    check_logs();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run selection
   //--------------------------------------------------------------------------
-  initial begin : main
-    realtime limit_us;
-    void'($value$plusargs("test=%s", test_name));
-    verbose = $test$plusargs("verbose");
-    case (test_name)
-      "basic": limit_us = 1500.0;
-      "collide": limit_us = 1500.0;
-      "resets": limit_us = 2000.0;
-      "errors": limit_us = 2500.0;
-      "retire": limit_us = 2000.0;
-      "pending": limit_us = 1500.0;
-      "mbist": limit_us = 2500.0;
-      "scrub": limit_us = 2500.0;
-      "flow": limit_us = 1500.0;
-      "workload": limit_us = 1000.0;
-      "directed": limit_us = 2500.0;
-      "random": limit_us = 2000.0;
-      default: begin
-        limit_us = 10.0;
-        finish_failed($sformatf("unknown test %s", test_name));
-      end
+  function automatic realtime run_limit_us(string name);
+    case (name)
+      "basic": return 1500.0;
+      "collide": return 1500.0;
+      "resets": return 2000.0;
+      "errors": return 2500.0;
+      "retire": return 2000.0;
+      "pending": return 1500.0;
+      "mbist": return 2500.0;
+      "scrub": return 2500.0;
+      "flow": return 1500.0;
+      "workload": return 1000.0;
+      "directed": return 2500.0;
+      "random": return 2000.0;
+      "pipeline": return 3000.0;
+      default: return -1.0;
     endcase
-    deadline = limit_us * 1000.0;
-    note($sformatf("core clock %0.3f ns", period_ns));
-    start_chip();
-    case (test_name)
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "basic": test_basic();
       "collide": test_collide();
       "resets": test_resets();
@@ -2627,16 +2943,51 @@ module colfax_l2c_tb;
       "workload": test_workload();
       "directed": test_directed();
       "random": test_random();
+      "pipeline": test_pipeline();
       default: ;
     endcase
+  endtask
 
-    note("final checks");
-    settle();
-    check_counter(CNT_VOTER_UPSETS);
-    check_counters();
+  // Several runs joined by + share one simulation, each from its own chip reset
+  initial begin : main
+    string selection;
+    string runs[$];
+    int first_char;
+    realtime limit_us;
+    selection = test_name;
+    void'($value$plusargs("test=%s", selection));
+    verbose = $test$plusargs("verbose");
+    first_char = 0;
+    for (int index = 0; index <= selection.len(); index++) begin
+      if (index == selection.len() || selection.getc(index) == "+") begin
+        runs.push_back(selection.substr(first_char, index - 1));
+        first_char = index + 1;
+      end
+    end
+    limit_us = 0.0;
+    foreach (runs[index]) begin
+      if (run_limit_us(runs[index]) < 0.0) begin
+        test_name = runs[index];
+        deadline = 10000.0;
+        finish_failed($sformatf("unknown test %s", runs[index]));
+      end
+      limit_us += run_limit_us(runs[index]);
+    end
+    deadline = limit_us * 1000.0;
+    test_name = runs[0];
+    note($sformatf("core clock %0.3f ns", period_ns));
+    foreach (runs[index]) begin
+      test_name = runs[index];
+      start_chip();
+      run_test(test_name);
+      note("final checks");
+      settle();
+      check_counter(CNT_VOTER_UPSETS);
+      check_counters();
+    end
     if (failures != 0) begin
-      $display("BENCH FAIL: %0d mismatch(es) in %s", failures, test_name);
-      $error("%s failed", test_name);
+      $display("BENCH FAIL: %0d mismatch(es) in %s", failures, selection);
+      $error("%s failed", selection);
     end else begin
       $display("BENCH PASS");
     end

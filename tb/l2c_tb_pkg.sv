@@ -131,6 +131,7 @@ package l2c_tb_pkg;
     int          reserved_ids[$];
     bit          optional;
     bit          either;
+    bit          free;
     realtime     sent_time;
     bit          received;
     logic [31:0] header;
@@ -150,6 +151,7 @@ package l2c_tb_pkg;
       retired_ways = '0;
       optional = 1'b0;
       either = 1'b0;
+      free = 1'b0;
       sent_time = 0.0;
       received = 1'b0;
       header = '0;
@@ -190,6 +192,8 @@ package l2c_tb_pkg;
     int          hold_after;
     int          gap_after;
     int          gap_cycles;
+    int          idle_before;
+    bit          free;
     read_expect  result;
     bit          has_result;
     realtime     start_time;
@@ -206,6 +210,8 @@ package l2c_tb_pkg;
       hold_after = -1;
       gap_after = -1;
       gap_cycles = 0;
+      idle_before = 0;
+      free = 1'b0;
       has_result = 1'b0;
       start_time = 0.0;
       started = 1'b0;
@@ -585,6 +591,65 @@ package l2c_tb_pkg;
       next_entry_id++;
       expect_read.entry_id = entry.id;
       pending.push_back(entry);
+    endfunction
+
+    // A lookup that read its tag row before an error slot of its set landed still finds its line in that way.
+    // It fails on the word again or hits on a clean one.
+    function read_expect read_before_slot(logic [23:0] address, int way);
+      read_expect expect_read;
+      int set;
+      int row;
+      expect_read = new(address);
+      set = int'(address[9:2]);
+      row = int'(address[9:0]);
+      count(CNT_READS);
+      tag_lookup(set);
+      if (bad_bits[row][way] >= 3) begin
+        expect_read.outcome = OUTCOME_NO_FILL;
+        expect_read.reasons[REASON_UNCORRECTABLE] = 1'b1;
+        count(CNT_UNCORRECTABLE);
+        log_error(1'b0, KIND_UNCORRECTABLE, way, row);
+        valid[set][way] = 1'b0;
+        place_failed(set, way);
+      end else begin
+        expect_read.outcome = OUTCOME_HIT;
+        expect_read.data = cache_data[row][way];
+        expect_read.corrected = bad_bits[row][way] > 0;
+        count(CNT_READ_HITS);
+        if (expect_read.corrected) begin
+          count(CNT_CORRECTED);
+          log_error(1'b0, KIND_CORRECTED, way, row);
+          place_failed(set, way);
+        end
+      end
+      return expect_read;
+    endfunction
+
+    // A miss that chose a way before its retirement landed. The retirement marks the new entry stale.
+    function read_expect miss_before_retirement(logic [23:0] address, int way);
+      read_expect expect_read;
+      expect_read = new(address);
+      expect_read.outcome = OUTCOME_MISS_FILL;
+      expect_read.victim = way;
+      count(CNT_READS);
+      tag_lookup(int'(address[9:2]));
+      add_entry(expect_read);
+      entry_ways[expect_read.entry_id] = way;
+      pending[pending.size() - 1].way = way;
+      pending[pending.size() - 1].stale = 1'b1;
+      return expect_read;
+    endfunction
+
+    // Setting RETIRE_ENABLE or lowering RETIRE_THRESHOLD retires every place already at the threshold
+    function void retire_reached();
+      for (int index = place_set.size() - 1; index >= 0; index--) begin
+        if ((control & CONTROL_RETIRE_ENABLE) != 0 && retire_threshold != 0 && place_count[index] >= retire_threshold) begin
+          retire(place_set[index], place_way[index]);
+          place_set.delete(index);
+          place_way.delete(index);
+          place_count.delete(index);
+        end
+      end
     endfunction
 
     // A read behind an uncorrectable one resolves when its header arrives. Nothing else may be in flight.
