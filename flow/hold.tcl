@@ -56,6 +56,29 @@ foreach round {1 2 3} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     # Name the cell and net, since insert_buffer crashes when it makes up a name here
     set name hold_${mode}_${corner}_${round}_[string map {[ _ ] {}} [get_name $port]]
+
+    # Stop at the cells that the pad's edge asymmetry calls for
+    # A miss that more delay does not mend comes from the forwarded clock's
+    # model, not from the board, and further cells only cost setup.
+    set placed 0
+    set driver_net $net
+    while {1} {
+      set driver ""
+      foreach iterm [$driver_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ne $pad_hold_cell} {
+        break
+      }
+      incr placed
+      set driver_net [[$driver findITerm A] getNet]
+    }
+    if {$placed >= $pad_hold_cells_max} {
+      puts "hold: [get_name $port] keeps its $placed delay cells and misses hold by [sta::time_sta_ui [$end slack]] ns"
+      continue
+    }
     insert_buffer -buffer_cell $pad_hold_cell -load_pins [get_pins "[$pad getName]/c2p"] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
     incr added

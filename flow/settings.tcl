@@ -86,6 +86,9 @@ set skew_limit 0.6
 set hold_margin 0.03
 # Delay cell set before an output pad that misses hold
 set pad_hold_cell sg13g2_dlygate4sd3_1
+# At most this many such cells on one output, enough for the pad's 0.65 ns
+# faster falling edge
+set pad_hold_cells_max 2
 
 # Routing
 # Share of each layer's capacity that global routing holds back
