@@ -197,9 +197,29 @@ Die side                      2.77 mm   core side plus twice the ring
 Pad places a side             26        (2.77 mm - 2 x 320 um) / 80 um, at least 23
 ============================= ========= ===========================================
 
-The standard-cell area is an estimate until the first placement. The core and
-die outline are fixed at RTL freeze from the measured area and recorded here
-then.
+The core and die outline are fixed at RTL freeze, from the synthesized
+netlist of the frozen RTL (``flow/floorplan.py``, run ``final-1``):
+
+============================= ============ ========================================
+Quantity                      Value        Derivation
+============================= ============ ========================================
+Standard cells                0.7243 mm2   synthesized, without scan
+Scan flops                    0.1377 mm2   growth from plain to scan flops
+Tree and repair allowance     20%          on cells and scan
+Core side at 56%              2,191.0 um   square root of (1.035 + 1.654) / 0.56
+Core side                     2,177.28 um  nearest step of the 30.24 um site and
+                                           row grid
+Core origin                   (337.44,     the ring rounded up to the site and
+                              340.20) um   row grid
+Die side                      2,855 um     core side plus the ring on each side
+============================= ============ ========================================
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 84b5ed3, its last change. Later RTL changes
+need a reason from a report, a review or a failing test, and each is
+recorded in ``runs/``.
 
 The 67 pads are placed as follows. Core supply pads stand at the middle of
 each side, nearest the centre of the core, where the decoders draw the most
