@@ -97,9 +97,12 @@ set pad_hold_cells_max 2
 # them Metal2 shorts, and these shares still route with no overflow.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_congestion_iterations 30
-# Share of Metal4 held back over each SRAM, whose supply straps leave six
-# tracks open in every 11.24 um of the 23 that the pitch allows
-set macro_metal4_adjustment 0.74
+# Share of Metal4 held back over each SRAM
+# With 0.74 held back, the share that the supply straps take, the detailed
+# router stalled at 9,336 markers, 6,455 of them Metal4 shorts. No macro
+# needs crossing on Metal4 in this floorplan, so signals go round the macros
+# or over them on Metal5.
+set macro_metal4_adjustment 1.0
 set antenna_iterations 5
 set antenna_margin 30
 # Rounds of diode repair and rerouting after detailed routing
