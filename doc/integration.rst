@@ -36,6 +36,14 @@ shared files. The three clocks are asynchronous, so every crossing is bounded
 by ``set_max_delay -ignore_clock_latency`` with hold removed, each with its
 reason in the file. There is no multicycle path and no clock group.
 
+In ``func`` and ``mbist`` the scan-in pins ``rx_data[7:0]`` are bounded
+through the scan flops' ``SCD`` pins at one link period, and hold is removed
+on those paths. For the link chain this is a hold exception inside one
+clock. It holds because both modes set ``scan_en`` to 0 by case analysis,
+every scan flop's ``SCE`` pin is on the ``scan_en`` pad's net, and the
+cell's next state is ``(SCE*SCD)+(SCE'*D)`` in its Liberty, so with
+``SCE`` at 0 no value on ``SCD`` reaches the flop.
+
 Supplies
 --------
 

@@ -11,69 +11,77 @@ corrected words in idle cycles, an error manager retires failing ways,
 control and configuration flops are triplicated, and an SPI port gives access
 to configuration, counters, error injection and memory BIST.
 
-![Placed chip, run rtl-place-8](runs/rtl-place-8.png)
+![Chip after the clock trees and hold repair, run final-1](runs/final-1.png)
 
 The interface (pins, flits, registers, collisions, resets) is in
-[doc/interface.rst](doc/interface.rst), the structure, clocks, floorplan and
-budgets in [doc/specification.rst](doc/specification.rst), the code in
-[doc/ecc.rst](doc/ecc.rst), the review table in
+[doc/interface.rst](doc/interface.rst), the structure, clocks, floorplan,
+budgets and the RTL freeze in [doc/specification.rst](doc/specification.rst),
+the code in [doc/ecc.rst](doc/ecc.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst) and the test plan in
 [tb/README.rst](tb/README.rst).
 
 ## Targets and results
 
-Figures are from commit e691b72 unless a row says otherwise. "Run" names
-the record in `runs/` or the bench run that made the figure.
+Figures are from the frozen RTL (commit 84b5ed3) in run final-1 unless a row
+says otherwise. "Run" names the record in `runs/` or the bench run that made
+the figure. Timing after the clock tree rests on placement parasitics, since
+no run has yet been extracted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 103 MHz (9.708 ns) | constrained at 9.708 ns in `func` and `mbist` | all |
-| Placed setup, slow corner, `func` | within 5% of the period (-0.49 ns) now, 0 at sign-off | +0.004 ns, TNS 0 | ci-e691b72 |
-| Placed setup, `shift` (20 MHz) | 0 | +2.147 ns | ci-e691b72 |
-| Hold, fast corner | 0 | -0.755 ns before the clock tree (open) | ci-e691b72 |
+| Setup, slow corner, `func`, core and link clocks | 0 at sign-off | -0.134 ns (core), -0.045 ns (link) after the tree and hold repair | final-1 |
+| Setup and hold, transmit outputs | 0 | setup -4.600 ns, hold -0.649 ns (fast); the forwarded clock's model is wrong, see the record | final-1 |
+| Hold, fast corner, core and link clocks | 0 | +0.030 ns, +0.033 ns | final-1 |
+| Setup, `shift` (20 MHz) | 0 | core +19.0 ns, link +2.9 ns; scan-out pins -1.780 ns | final-1 |
+| Core skew | at most 0.6 ns | 0.599 ns slow, 0.338 ns fast (estimated wires) | final-1 |
 | Read-hit latency, request to response register | at most 8 core cycles | 6 cycles | core bench |
 | Scrub pass | 4,096/L idle cycles | 4,096 at L = 1 (2,048 at L = 2) | core bench |
 | Link busy, power-virus run | at least 95% | 100.0% | bench `test=workload` |
-| Cells | about 31,000 (sign-off limit 93,000) | 38,980 logic cells at L = 1, 42,085 at L = 2 | synthesis-lanes |
-| Utilization | 56% | 56.3% placed | ci-e691b72 |
-| Die and core | square, core plus pad ring | die 2,855 um, core 2,177.28 um | ci-e691b72 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | ci-e691b72 |
-| Coverage (bar from RTL freeze) | 90% of lines and branches | 99.3% lines, 96.6% branches | bench, commit 8a794e1 |
+| Cells | about 31,000 (sign-off limit 93,000) | 38,539 logic cells at L = 1 | final-1 |
+| Utilization | 56% | 56% placed, 60.2% after the tree and repair | final-1 |
+| Die and core | square, core plus pad ring | die 2,855 um, core 2,177.28 um | final-1 |
+| Global routing | no overflow | 0, Metal1 to Metal5 | final-1 |
+| Detailed routing | no markers | not finished (stalled at 9,336 with Metal4 over the macros) | final-1 |
+| Mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 18 of 20 | CI |
+| Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | CI |
 | Protocol models | no error within 5 minutes each | protocol 2.7 M states, pipeline 30.2 M states, both clean | `make model` |
-| Core skew | at most 0.6 ns | 0.529 ns at the slow corner, first tree trial | cts-trial-1 |
-| Static IR drop | at most 1.6% at the workload's power | not run yet | |
+| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | 9.38 mV (VDD), 6.61 mV (VSS), an estimate on the trial netlist's tree database | own check |
 | DRC, LVS, antennas | clean | not run yet | |
-| MBIST and scan on the final netlist | pass | MBIST passes in RTL simulation; no final netlist yet | bench `test=mbist` |
+| MBIST and scan on the final netlist | pass | MBIST passes in RTL simulation; all eight chains shift on the trial netlist's stitched database | bench, own check |
 
 ## Status
 
-The trial netlist is complete: every unit of the plan is in the RTL with
-all eleven macros at their kit sizes, the testbench written from the
-interface specification passes all twelve runs and catches signoff's
-mutants, both Murphi models pass, the reference model passes its scenarios,
-and the chip is placed at 103 MHz with setup met at the slow corner in every
-mode. The design is **not signed off**: no `signoff` run beyond
-`--only lock,design,bench,mutants` and `--early` has been made.
+The RTL is frozen as of commit 84b5ed3 with the core and die outline that
+56% utilization gives (doc/specification.rst). The frozen RTL is placed,
+scanned, clocked and globally routed with no overflow. The design is **not
+signed off**: no full `signoff` run has been made, since no run has yet
+reached a routed GDS.
+
+Closed in the flow so far: the floorplan with each data column's macros in
+one bank and the three tag copies reading into one channel (R19, runs
+route-1 and route-2), scan stitching by location into eight chains, clock
+trees within the skew limit, the twelve core supply pads joined to a closed
+core ring (`check_power`), hold repair one mode and corner a session, global
+routing with no overflow, and the own checks for scan shift, reset X and
+drop, each seen to fail on a broken input.
 
 Open:
 
-- The stages after placement (`make stitch cts route finish gds`) are
-  being brought up: scan stitching and the clock trees run, and core skew
-  is 0.529 ns, but func setup at the slow corner is -2.49 ns after repair
-  (run cts-trial-1), and routing, fill and the GDS with seal ring and fill
-  have not run. Hold, skew, slew at the macro pins,
-  drop, DRC and LVS are therefore still to come.
-- 260 macro input pins miss their 0.6 ns slew limit and 20 output pads miss
-  their own capacitance and slew limits under the 10 pF board load after
-  placement. The pads need `[[timing.macro_pin]]` entries.
-- The cell count is 26% above the planned 31,000, mostly in the register
+- Detailed routing, fill, GDS with seal ring and metal fill, and the full
+  `signoff` run. The router stalled on Metal4 over the macros, which global
+  routing now leaves free; the rerun had not finished when run final-1 was
+  recorded.
+- The forwarded clock `tx_clk` leaves through an XOR DDR cell, and OpenSTA
+  pairs each of its edges with either branch, so the transmit outputs read
+  -2.08 ns of hold before repair. The clock needs a model or a structure in
+  which each edge follows its own branch (runs/final-1.rst).
+- Utilization after the tree and repair is 60.2%, above 56% +/- 3.
+- The cell count is 24% above the planned 31,000, mostly in the register
   file and the two flop-based link FIFOs.
-- Two pipeline cases that the Murphi model found (a retirement or an
-  uncorrectable read's invalidation against a fill of the same way) are met
-  in the RTL by rules that the models do not check, and no directed bench
-  run reproduces them.
-- The RTL is not frozen, and the core outline is not yet fixed.
+- Every open item of the sign-off is listed with its figure in
+  `signoff/pending`.
 
 ## Tools
 
@@ -90,7 +98,7 @@ Continuous integration runs `.ci/run`, which installs what it uses and calls
 
     make ci
 
-This runs `signoff run signoff/colfax_l2c.toml --only lock,design,bench,mutants`,
+This runs `signoff run signoff/colfax_l2c.toml --only lock,design,bench,mutants,coverage`,
 the unit benches (code, link side, core-level bench with its latency and scrub
 pass figures, reference model), the flow through placement at 103 MHz, the
 flow checks on the placed database, and `signoff run --early` on it.
@@ -103,6 +111,9 @@ Other targets:
 | `make flow-check` | constraint, macro, supply and floorplan checks, and `signoff --early` |
 | `make model` | both Murphi models (outside CI) |
 | `make core-bench` | read-hit latency and scrub pass length from the core-level bench |
+| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` in full and the own checks (several hours, outside CI) |
+| `make stitch cts route finish gds` | the stages after placement, each on a copy of the one before |
+| `make timing-repair timing-route timing-final` | timing of each mode, one corner a session |
 
 `build/` is meant to be a link to a cache folder outside the checkout. Every
 stage is redone when the content of its inputs changes.
