@@ -60,9 +60,11 @@ a trial session only moved the error to the other edge (the falling-edge
 bits then read +0.965 ns, against a true margin near -0.46 ns). The hold
 stage then stacked three delay cells an output in each of three sessions,
 81 in all, which no amount of delay could satisfy and which cost 4.6 ns of
-setup. ``flow/hold.tcl`` now stops at two cells an output, and the
-forwarded clock needs a model in which each edge follows its own branch, or
-a forwarded clock that is a unate copy of ``rx_clk``.
+setup. ``flow/hold.tcl`` now stops at two cells an output. On this run's
+repair database, one session (``func`` at the fast corner) then set 36
+cells, two on each of the 18 outputs, and left them missing hold by -1.26
+to -1.62 ns. The forwarded clock needs a model in which each edge follows
+its own branch, or a forwarded clock that is a unate copy of ``rx_clk``.
 
 Routing
 -------
