@@ -6,7 +6,9 @@ shortened P0 arbiter) through ``make signoff`` in a clean work tree at commit
 788da03, up to hold repair. Global and detailed routing were then run at
 commits f54166a and 1eb05b5, whose only changes to the flow are the routing
 shares in ``flow/settings.tcl``, with the earlier stages kept (``make -o`` on
-their stamps). The run did not reach fill, GDS or a ``signoff`` run.
+their stamps). Detailed routing ended with no marker; antenna repair was
+running when the run was recorded, and fill, GDS and a ``signoff`` run had
+not started.
 
 .. code-block:: text
 
@@ -95,7 +97,31 @@ after 9,553 and 9,443 in the two passes before, and it was stopped.
 The second route keeps Metal4 over the macros free of signals
 (``macro_metal4_adjustment`` 1.0); global routing again ends with no
 overflow (Metal4 18.6%, Metal5 14.0% used), with 99 antenna diodes and
-102 jumpers.
+102 jumpers. The detailed router then converged in 37 passes and 35 minutes
+on 8 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27058.   (first pass)
+   [INFO DRT-0199]   Number of violations = 5678.
+   [INFO DRT-0199]   Number of violations = 329.
+   [INFO DRT-0199]   Number of violations = 96.      (twelfth pass, 85 of them Metal4 and Metal5 shorts)
+   [INFO DRT-0199]   Number of violations = 0.       (37th pass)
+   Total wire length = 5459001 um, Metal2 0.98 m, Metal3 1.67 m, Metal4 1.25 m, Metal5 1.56 m
+   Total number of vias = 474435.
+   [INFO ANT-0002] Found 73 net violations.
+
+The 73 antenna violations on the routed wires went into the first of the
+stage's three rounds of diode repair and rerouting.
+
+=============================  ================  ================
+figure                         Metal4 over       Metal4 kept off
+                               macros (0.74)     macros (1.0)
+=============================  ================  ================
+markers after the first pass   65,647            27,058
+markers after the seventh      9,336             n/a
+passes to no marker            stopped           37
+=============================  ================  ================
 
 In the first attempt at detailed routing, a router left behind by a stopped
 ``make`` kept running on the routes of the 0.2 shares and wrote into the same
@@ -107,5 +133,6 @@ could not be driven that way; the stages were run one by one.
 Not run
 -------
 
-Fill, GDS, seal ring and metal fill, the full ``signoff`` run and the own
-checks on a final database did not run in this pass.
+Antenna repair had not finished when the run was recorded. Fill, GDS, seal
+ring and metal fill, the full ``signoff`` run, the first drop maps of a
+routed run and the own checks on a final database did not run in this pass.

@@ -15,3 +15,4 @@ cts-trial-2,2026-12-20,8960381+,hold,-2.361,-135.838,0.030,,,1146035,59.1,clock 
 route-1,2026-12-20,8960381+,global route,,,,8016,,1146035,59.1,global router merges each SRAM's Metal4 straps into one blockage; routing views and 0.74 of Metal4 over the macros; 30 iterations in 69 min; crashed swapping masters back
 route-2,2026-12-20,762f327+,global route,-1.448,-105.729,0.028,881,,,,new floorplan; 441 of the overflow on pad nets; tag channel crowded; stopped in antenna repair
 final-1,2026-12-20,84b5ed3,hold,-4.600,-49.651,-0.649,0,,,60.2,frozen RTL; worst at tx outputs; core -0.134 and link -0.045 setup; tx outputs -4.600 setup and -0.649 hold from the forwarded clock's model; skew 0.599 ns; global route 0 overflow
+final-1-route,2026-12-20,1eb05b5,detailed route,,,,0,0,,,37 passes to no marker with Metal4 kept off the macros; 73 antenna nets left for repair

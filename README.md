@@ -43,7 +43,7 @@ no run has yet been extracted.
 | Utilization | 56% | 56% placed, 60.2% after the tree and repair | final-1 |
 | Die and core | square, core plus pad ring | die 2,855 um, core 2,177.28 um | final-1 |
 | Global routing | no overflow | 0, Metal1 to Metal5 | final-1 |
-| Detailed routing | no markers | not finished (stalled at 9,336 with Metal4 over the macros) | final-1 |
+| Detailed routing | no markers | 0 after 37 passes, with 73 antenna violations left for repair | final-1 |
 | Mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 18 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | CI |
 | Protocol models | no error within 5 minutes each | protocol 2.7 M states, pipeline 30.2 M states, both clean | `make model` |
@@ -55,24 +55,23 @@ no run has yet been extracted.
 
 The RTL is frozen as of commit 84b5ed3 with the core and die outline that
 56% utilization gives (doc/specification.rst). The frozen RTL is placed,
-scanned, clocked and globally routed with no overflow. The design is **not
-signed off**: no full `signoff` run has been made, since no run has yet
-reached a routed GDS.
+scanned, clocked and routed with no overflow and no router marker. The
+design is **not signed off**: no full `signoff` run has been made, since no
+run has yet reached a GDS.
 
 Closed in the flow so far: the floorplan with each data column's macros in
 one bank and the three tag copies reading into one channel (R19, runs
 route-1 and route-2), scan stitching by location into eight chains, clock
 trees within the skew limit, the twelve core supply pads joined to a closed
 core ring (`check_power`), hold repair one mode and corner a session, global
-routing with no overflow, and the own checks for scan shift, reset X and
-drop, each seen to fail on a broken input.
+routing with no overflow, detailed routing with no marker, and the own checks
+for scan shift, reset X and drop, each seen to fail on a broken input.
 
 Open:
 
-- Detailed routing, fill, GDS with seal ring and metal fill, and the full
-  `signoff` run. The router stalled on Metal4 over the macros, which global
-  routing now leaves free; the rerun had not finished when run final-1 was
-  recorded.
+- Antenna repair on the routed wires (73 nets), fill, GDS with seal ring
+  and metal fill, the full `signoff` run and the first routed drop maps.
+  The first `make signoff` from a clean checkout is still to be run.
 - The forwarded clock `tx_clk` leaves through an XOR DDR cell, and OpenSTA
   pairs each of its edges with either branch, so the transmit outputs read
   -2.08 ns of hold before repair. The clock needs a model or a structure in
