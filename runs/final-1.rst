@@ -111,8 +111,10 @@ on 8 threads:
    Total number of vias = 474435.
    [INFO ANT-0002] Found 73 net violations.
 
-The 73 antenna violations on the routed wires went into the first of the
-stage's three rounds of diode repair and rerouting.
+The 73 antenna violations on the routed wires went into the stage's rounds
+of diode repair and rerouting. After the first round the router again ended
+with no marker and one net was left over the ratio; the second round was
+running when the run was recorded.
 
 =============================  ================  ================
 figure                         Metal4 over       Metal4 kept off

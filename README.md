@@ -43,7 +43,7 @@ no run has yet been extracted.
 | Utilization | 56% | 56% placed, 60.2% after the tree and repair | final-1 |
 | Die and core | square, core plus pad ring | die 2,855 um, core 2,177.28 um | final-1 |
 | Global routing | no overflow | 0, Metal1 to Metal5 | final-1 |
-| Detailed routing | no markers | 0 after 37 passes, with 73 antenna violations left for repair | final-1 |
+| Detailed routing | no markers | 0 after 37 passes; 73 antenna nets, one left after the first repair round | final-1 |
 | Mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 18 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | CI |
 | Protocol models | no error within 5 minutes each | protocol 2.7 M states, pipeline 30.2 M states, both clean | `make model` |
@@ -69,7 +69,7 @@ for scan shift, reset X and drop, each seen to fail on a broken input.
 
 Open:
 
-- Antenna repair on the routed wires (73 nets), fill, GDS with seal ring
+- Antenna repair on the routed wires (one net left of 73), fill, GDS with seal ring
   and metal fill, the full `signoff` run and the first routed drop maps.
   The first `make signoff` from a clean checkout is still to be run.
 - The forwarded clock `tx_clk` leaves through an XOR DDR cell, and OpenSTA
