@@ -217,9 +217,19 @@ Die side                      2,855 um     core side plus the ring on each side
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 84b5ed3, its last change. Later RTL changes
-need a reason from a report, a review or a failing test, and each is
-recorded in ``runs/``.
+The RTL was frozen at commit 84b5ed3. Later RTL changes need a reason from a
+report, a review or a failing test, and each is recorded here and in
+``runs/``:
+
+============================== =========================================================
+Change                         Reason
+============================== =========================================================
+``tx_clk`` leaves through a    run ``final-1`` (``runs/final-1.rst``): with the forwarded
+clock gate on ``rx_clk``, in   clock made by a DDR cell (two flops and an XOR), OpenSTA
+place of a DDR cell            derived either edge of ``tx_clk`` from either flop, and
+                               the transmit outputs read -4.6 ns of setup and -0.65 ns of
+                               hold that no delay could mend
+============================== =========================================================
 
 The 67 pads are placed as follows. Core supply pads stand at the middle of
 each side, nearest the centre of the core, where the decoders draw the most

@@ -43,14 +43,15 @@ def driver_of(net):
 
 
 def output_cone(net):
-    """Cells from an output pad back to its launching flops: buffers, the scan multiplexer and the DDR XOR."""
+    """Cells from an output pad back to its launching flops or clock gate: buffers, the scan multiplexer and the DDR XOR."""
     cells, pending = [], [net]
     while pending:
         inst = driver_of(pending.pop())
         if inst is None or inst in cells:
             continue
         name = inst.getMaster().getName()
-        if is_flop(inst):
+        if is_flop(inst) or name.startswith("sg13g2_slgcp"):
+            # A flop launches the data, and the clock gate the forwarded clock
             cells.append(inst)
             continue
         if not name.startswith(("sg13g2_buf", "sg13g2_mux2", "sg13g2_xor2")):
@@ -81,7 +82,7 @@ def input_flops(net):
     return flops
 
 
-# Collect the DDR cells of each link data pin and of the forwarded clock
+# Collect the DDR cells of each link data pin, and the forwarded clock's gate
 # Only the DDR path is moved. Valid and ready are sampled by triplicated
 # registers, whose copies are kept apart on purpose.
 moves = []

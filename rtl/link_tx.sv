@@ -114,14 +114,16 @@ module link_tx (
 
   assign tx_data[15:8] = ddr_data[15:8];
 
-  // Forward the clock through a matching cell, so that it sees the data's path.
-  // It runs through a link soft reset, on the chip reset only.
-  ddr_out u_clock (
+  // Forward rx_clk through a clock gate, so that each edge of tx_clk follows
+  // the same edge of rx_clk as the data launched at it. The gate is a unate
+  // path for timing, which a DDR cell of two flops and an XOR is not: there
+  // either flop can make either edge. The clock stops low in a chip reset
+  // only, and runs through a link soft reset and in test mode.
+  clock_gate u_clock (
     .clk      (rx_clk),
-    .rst_n    (clock_rst_n),
-    .data_rise(1'b1),
-    .data_fall(1'b0),
-    .q        (tx_clk)
+    .enable   (clock_rst_n),
+    .scan_en  (test_mode),
+    .gated_clk(tx_clk)
   );
 
   assign disagree = ready_disagree | message_disagree | valid_disagree;

@@ -70,7 +70,7 @@ bench async_fifo_tb "${fifo[@]}" "$tests/async_fifo_tb.sv" +write_half_ns=4.854 
 lint link_rx "$rtl/link_rx.sv"
 bench link_rx_tb "$rtl/link_rx.sv" "$tests/link_rx_tb.sv"
 
-tx=("$rtl/ddr_out.sv" "$rtl/scan_mux.sv" "$rtl/link_tx.sv")
+tx=("$rtl/clock_gate.sv" "$rtl/ddr_out.sv" "$rtl/scan_mux.sv" "$rtl/link_tx.sv")
 lint link_tx "${tx[@]}"
 bench link_tx_tb "${tx[@]}" "$tests/link_tx_tb.sv"
 
