@@ -13,7 +13,10 @@ set utilization 56.0
 # and hold buffers are not in yet
 set utilization_tolerance 3.0
 # Growth from the synthesized cells to the routed ones, on top of the scan flops
-set tree_and_repair_allowance 0.20
+# Run final-1 measured 39%: 0.862 mm2 synthesized with scan flops, 1.202 mm2
+# after the tree, timing repair and hold repair. The 20% planned before gave
+# a core of 2,177.28 um and 60.2% utilization there.
+set tree_and_repair_allowance 0.39
 set site_width 0.48
 set row_height 3.78
 set core_ring 17.0
