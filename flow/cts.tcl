@@ -61,6 +61,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Metal4 and Metal5, and trees built on it came out 1.1 ns apart.
 set_wire_rc -clock -layers $clock_layers
 
+# Take the forwarded clock's pad off its gate while the trees are built
+# The tree builder's latency balancing walks the gated clock into the pad
+# cell, which has no output pin, and crashes there (a segmentation fault in
+# cts::LatencyBalancer::buildGraph). The pad joins the gate again below.
+set forward_pad ""
+foreach iterm [[[[ord::get_db_block] findBTerm tx_clk] getNet] getITerms] {
+  if {[string match sg13g2_IOPadOut* [[[$iterm getInst] getMaster] getName]]} {
+    set forward_pad [[$iterm getInst] findITerm c2p]
+  }
+}
+if {$forward_pad eq ""} {
+  puts "cts: no output pad cell on tx_clk"
+  exit 1
+}
+set forward_net [$forward_pad getNet]
+$forward_pad disconnect
+puts "cts: [[$forward_pad getInst] getName]/c2p taken off [$forward_net getName] for the tree builder"
+
 # Build the trees
 # The Liberty's fanout limit of 8 holds on clock nets too, so the leaf
 # clusters take 8 sinks at most and buffers are set along long branches.
@@ -93,6 +111,10 @@ foreach inst [$block getInsts] {
     puts "cts: joined [$inst getName]/$pin to [[[$original findITerm $pin] getNet] getName]"
   }
 }
+
+# Join the forwarded clock's pad to its gate again
+$forward_pad connect $forward_net
+puts "cts: [[$forward_pad getInst] getName]/c2p joined to [$forward_net getName] again"
 
 repair_clock_nets
 detailed_placement
