@@ -116,6 +116,51 @@ foreach inst [$block getInsts] {
 $forward_pad connect $forward_net
 puts "cts: [[$forward_pad getInst] getName]/c2p joined to [$forward_net getName] again"
 
+# Clock the transmit DDR cells' falling-edge flops from the forwarded clock's leaf
+# The tree builder feeds their inverter from a leaf by the rx_clk pad, 2 mm
+# away, so that the falling-edge data left 1.9 ns later than the tx_clk
+# edge beside it at the slow corner and missed the host's setup by 1.27 ns
+# (placement parasitics, run final-2). On the leaf that clocks the gate of
+# tx_clk, data and clock share the tree down to that leaf.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set forward_gate [driver_of $forward_net]
+set forward_leaf [[$forward_gate findITerm CLK] getNet]
+set ddr_inverters {}
+foreach inst [$block getInsts] {
+  if {![string match *u_link_tx.gen_data*u_ddr.fall* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  while {$driver ne "" && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq "" || ![string match sg13g2_inv* [[$driver getMaster] getName]]} {
+    puts "cts: no clock inverter ahead of [$inst getName]"
+    exit 1
+  }
+  if {[lsearch -exact $ddr_inverters $driver] < 0} {
+    lappend ddr_inverters $driver
+  }
+}
+if {![llength $ddr_inverters]} {
+  puts "cts: no falling-edge flops of the transmit DDR cells found"
+  exit 1
+}
+foreach inverter $ddr_inverters {
+  set input [$inverter findITerm A]
+  set old_net [[$input getNet] getName]
+  $input disconnect
+  $input connect $forward_leaf
+  puts "cts: [$inverter getName]/A moved from $old_net to [$forward_leaf getName], which clocks [$forward_gate getName]"
+}
+
 repair_clock_nets
 detailed_placement
 global_connect
