@@ -161,6 +161,51 @@ foreach inverter $ddr_inverters {
   puts "cts: [$inverter getName]/A moved from $old_net to [$forward_leaf getName], which clocks [$forward_gate getName]"
 }
 
+# Split each such inverter's flops into groups of eight, the Liberty's fanout
+# limit, by their place along the pad side, each group on an inverter of its own
+set split 0
+foreach inverter $ddr_inverters {
+  set net [[$inverter findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $y $x $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    if {$first == 0} {
+      # The first group stays on the inverter itself
+      set driver $inverter
+    } else {
+      set name ddr_fall_inverter_$split
+      set group_net [odb::dbNet_create $block ${name}_net]
+      $group_net setSigType CLOCK
+      set driver [odb::dbInst_create $block [$inverter getMaster] $name]
+      [$driver findITerm A] connect $forward_leaf
+      [$driver findITerm Y] connect $group_net
+      incr split
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load y x iterm
+      if {$driver ne $inverter} {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr sum_x $x
+      incr sum_y $y
+    }
+    # Set the inverter amid its flops, for the next legalization
+    $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $driver setPlacementStatus PLACED
+    puts "cts: [$driver getName] clocks [llength $group] of the flops of [$inverter getName]"
+  }
+}
+
 repair_clock_nets
 detailed_placement
 global_connect
