@@ -54,23 +54,24 @@ to_ns = "window_end_ns"
 
 # Feed points at the core supply pads
 # The drop analysis sees no metal inside the pad cells, so each net is fed on
-# the core ring in front of its six pads. The points follow the pad order in
-# flow/settings.tcl and the ring in flow/pdn.tcl, and must move with them.
+# the core ring in front of its six pads. flow/check_sources.py derives the
+# points from the layout and holds this list to them (make flow-check);
+# 'flow/check_sources.py DB --print' prints them.
 sources.VDD = [
-  ["TopMetal2", 1235.0, 326.2],
-  ["TopMetal2", 1524.0, 326.2],
-  ["TopMetal2", 1283.0, 2531.48],
-  ["TopMetal2", 1476.0, 2531.48],
-  ["TopMetal1", 323.44, 1331.0],
-  ["TopMetal1", 2528.72, 1331.0],
+  ["TopMetal2", 1272.0, 326.2],
+  ["TopMetal2", 1573.0, 326.2],
+  ["TopMetal2", 1323.0, 2622.2],
+  ["TopMetal2", 1523.0, 2622.2],
+  ["TopMetal1", 323.44, 1373.0],
+  ["TopMetal1", 2619.44, 1373.0],
 ]
 sources.VSS = [
-  ["TopMetal2", 1331.0, 333.2],
-  ["TopMetal2", 1620.0, 333.2],
-  ["TopMetal2", 1379.0, 2524.48],
-  ["TopMetal2", 1572.0, 2524.48],
-  ["TopMetal1", 330.44, 1524.0],
-  ["TopMetal1", 2521.72, 1524.0],
+  ["TopMetal2", 1373.0, 333.2],
+  ["TopMetal2", 1674.0, 333.2],
+  ["TopMetal2", 1423.0, 2615.2],
+  ["TopMetal2", 1623.0, 2615.2],
+  ["TopMetal1", 330.44, 1573.0],
+  ["TopMetal1", 2612.44, 1573.0],
 ]
 
 # Output pads

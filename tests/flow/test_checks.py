@@ -25,6 +25,8 @@ checks = {
                                               "-threads", threads, "-exit", "flow/check_power.tcl"],
     "check_targets": lambda db, settings, sdc: ["env", f"FLOW_SETTINGS={settings}"] + odb_python
     + ["flow/check_targets.py", db],
+    "check_sources": lambda db, settings, config: odb_python + ["flow/check_sources.py", db]
+    + (["--config", config] if config else []),
 }
 bad_inputs = [
     ("unmatched_name.sdc", "check_sdc", "port 'rx_strobe' not found"),
@@ -42,6 +44,7 @@ bad_inputs = [
     ("settings_layers.tcl", "check_targets", "max_routing_layer TopMetal1 lies outside"),
     ("settings_pads.tcl", "check_targets", "west: pads run"),
     ("settings_utilization.tcl", "check_targets", "outside 70.0 +/- "),
+    ("sources_old_die.toml", "check_sources", "lies in front of no core supply pad"),
 ]
 
 
@@ -83,7 +86,8 @@ def judge(case, check, expected):
         shutil.copy("flow/settings.tcl", settings)
         with open(settings, "a") as handle, open(source) as fragment:
             handle.write("\n" + fragment.read())
-    elif kind == ".sdc":
+    elif kind in (".sdc", ".toml"):
+        # A constraint or configuration file, given to the check as it is
         sdc = source
 
     # The check must fail, for the planted fault and not for an old one
