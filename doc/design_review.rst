@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan of Colfax-L2C was reviewed before design work by readers who had no
-part in it and had only the requirements and the plan. Each worked concrete
-cases through the plan and recomputed its budgets. A second reading of the
-plan against the requirements added R13 to R18, and the first global route
-added R19. Every finding below was
+The plan of Colfax-L2C was reviewed before design work from the requirements
+and the plan alone, working concrete cases through the plan and recomputing
+its budgets. A second reading of the plan against the requirements added R13
+to R18, the first global route added R19, and the first pass of the frozen
+RTL added R20. Every finding below was
 shown with a failing case, and the plan was changed as the fix column says.
 The last column names the test or run that covers the case. Bench runs are
 runs of ``colfax_l2c_tb`` (``+test=NAME``); the core bench is
@@ -199,6 +199,18 @@ runs of ``colfax_l2c_tb`` (``+test=NAME``); the core bench is
        tag copies stand as T0 and T1 side by side over T2, all reading into
        one channel.
      - Runs ``route-1`` (before) and ``route-2`` (after).
+   * - R20
+     - serious
+     - ``tx_clk`` left through a DDR cell of two flops and an XOR. The
+       hardware is sound, but OpenSTA derived either edge of the generated
+       clock from either flop, and the transmit outputs read -4.6 ns of
+       setup and -0.65 ns of hold that no delay could mend. The tree
+       builder then fed the falling-edge data flops from a leaf 2 mm away,
+       and their data left 1.9 ns after the ``tx_clk`` edge beside it.
+     - ``tx_clk`` leaves through a clock gate on ``rx_clk`` (a unate path),
+       and the falling-edge DDR flops' inverter is fed from the leaf that
+       clocks that gate (``flow/cts.tcl``).
+     - Runs ``final-1`` (before) and ``final-2`` (after).
 
 The budgets that the review recomputed and found to close are: 67 pads by
 side, 1.654 mm2 of macros, 64 mW of macro read energy at 103 MHz, P1 slack of

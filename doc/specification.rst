@@ -198,20 +198,23 @@ Pad places a side             26        (2.77 mm - 2 x 320 um) / 80 um, at least
 ============================= ========= ===========================================
 
 The core and die outline are fixed at RTL freeze, from the synthesized
-netlist of the frozen RTL (``flow/floorplan.py``, run ``final-1``):
+netlist of the frozen RTL (``flow/floorplan.py``, run ``final-2``). The
+allowance for the tree and repair is the growth that run ``final-1``
+measured on the same RTL (0.862 to 1.202 mm2 of cells); the 20% planned
+before it gave a core of 2,177.28 um and 60.2% utilization after the tree.
 
 ============================= ============ ========================================
 Quantity                      Value        Derivation
 ============================= ============ ========================================
-Standard cells                0.7243 mm2   synthesized, without scan
-Scan flops                    0.1377 mm2   growth from plain to scan flops
-Tree and repair allowance     20%          on cells and scan
-Core side at 56%              2,191.0 um   square root of (1.035 + 1.654) / 0.56
-Core side                     2,177.28 um  nearest step of the 30.24 um site and
+Standard cells                0.7249 mm2   synthesized, without scan
+Scan flops                    0.1376 mm2   growth from plain to scan flops
+Tree and repair allowance     39%          on cells and scan, measured in final-1
+Core side at 56%              2,257.1 um   square root of (1.1989 + 1.6540) / 0.56
+Core side                     2,268.00 um  nearest step of the 30.24 um site and
                                            row grid
 Core origin                   (337.44,     the ring rounded up to the site and
                               340.20) um   row grid
-Die side                      2,855 um     core side plus the ring on each side
+Die side                      2,946 um     core side plus the ring on each side
 ============================= ============ ========================================
 
 RTL freeze
