@@ -232,6 +232,10 @@ clock gate on ``rx_clk``, in   clock made by a DDR cell (two flops and an XOR), 
 place of a DDR cell            derived either edge of ``tx_clk`` from either flop, and
                                the transmit outputs read -4.6 ns of setup and -0.65 ns of
                                hold that no delay could mend
+The data macros' pins are      ``signoff``'s ``rtl`` check could not elaborate the RTL
+connected by name in           against its macro models, which carry supply pins that an
+``sram_data``, in place of     implicit ``.*`` connection has no signal for. The
+``.*``                         synthesized netlist is unchanged, byte for byte
 ============================== =========================================================
 
 The 67 pads are placed as follows. Core supply pads stand at the middle of

@@ -66,10 +66,22 @@ module sram_data
   // Pick the kit macro of this width
   // The clocks are connected by hand rather than through alias nets, so that
   // the macro and the P1 register see the same clock edge in simulation.
+  // Every signal pin is named, since a model with supply pins (VDD, VDDARRAY,
+  // VSS) leaves nothing for an implicit .* to connect them to.
   if (WIDTH == 64) begin : gen_macro
-    RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (.A_CLK(clk), .A_BIST_CLK(clk), .*);
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+      .A_CLK(clk), .A_MEN(A_MEN), .A_WEN(A_WEN), .A_REN(A_REN), .A_ADDR(A_ADDR), .A_DIN(A_DIN),
+      .A_DLY(A_DLY), .A_DOUT(A_DOUT), .A_BM(A_BM), .A_BIST_CLK(clk), .A_BIST_EN(A_BIST_EN),
+      .A_BIST_MEN(A_BIST_MEN), .A_BIST_WEN(A_BIST_WEN), .A_BIST_REN(A_BIST_REN),
+      .A_BIST_ADDR(A_BIST_ADDR), .A_BIST_DIN(A_BIST_DIN), .A_BIST_BM(A_BIST_BM)
+    );
   end else begin : gen_macro
-    RM_IHPSG13_1P_1024x16_c2_bm_bist u_macro (.A_CLK(clk), .A_BIST_CLK(clk), .*);
+    RM_IHPSG13_1P_1024x16_c2_bm_bist u_macro (
+      .A_CLK(clk), .A_MEN(A_MEN), .A_WEN(A_WEN), .A_REN(A_REN), .A_ADDR(A_ADDR), .A_DIN(A_DIN),
+      .A_DLY(A_DLY), .A_DOUT(A_DOUT), .A_BM(A_BM), .A_BIST_CLK(clk), .A_BIST_EN(A_BIST_EN),
+      .A_BIST_MEN(A_BIST_MEN), .A_BIST_WEN(A_BIST_WEN), .A_BIST_REN(A_BIST_REN),
+      .A_BIST_ADDR(A_BIST_ADDR), .A_BIST_DIN(A_BIST_DIN), .A_BIST_BM(A_BIST_BM)
+    );
   end
 
   // P1 output register, nothing between it and the macro
