@@ -1,7 +1,11 @@
 # Colfax-L2C link port budgets
 
-source /opt/signoff/sdc.tcl
-set link_budget [at_mean_arrival link_clk]
+# The budgets count from the clock's edge at its pin, where the host sets data
+# and clock together, as the specification gives them. A budget counted from
+# the registers' mean clock arrival (at_mean_arrival) moved each window later
+# by the tree's latency, 2.4 ns at the slow corner, which sign-off's sdc check
+# reads as a window that no longer covers the specification's.
+set link_budget [list -clock link_clk]
 
 # Receive data, one half after each edge of rx_clk
 set_input_delay {*}$link_budget -max 4.5 [get_ports {rx_data[*]}]

@@ -17,15 +17,15 @@ set_case_analysis 1 [get_ports rst_n]
 
 source $constraints/board.sdc
 
-# Tester budget of 40% of the shift period each way
-source /opt/signoff/sdc.tcl
+# Tester budget of 40% of the shift period each way, counted from each clock's
+# edge at its pin, where the tester sets it
 set tester_max [expr {0.4 * $core_period}]
 set core_ports {0 1 2 3 4 5}
 set link_ports {6 8 9 10 11 12 13 14 15}
 set spi_ports {7}
 
 # Core chains 0 to 5
-set core_budget [at_mean_arrival core_clk]
+set core_budget [list -clock core_clk]
 foreach bit $core_ports {
   set_input_delay {*}$core_budget -max $tester_max [get_ports "rx_data\[$bit\]"]
   set_input_delay {*}$core_budget -min 0.0 [get_ports "rx_data\[$bit\]"]
@@ -34,7 +34,7 @@ foreach bit $core_ports {
 }
 
 # Link chain 6 and the other link pins
-set link_budget [at_mean_arrival link_clk]
+set link_budget [list -clock link_clk]
 foreach bit $link_ports {
   set_input_delay {*}$link_budget -max $tester_max [get_ports "rx_data\[$bit\]"]
   set_input_delay {*}$link_budget -min 0.0 [get_ports "rx_data\[$bit\]"]
@@ -47,7 +47,7 @@ set_output_delay -clock tx_clk -max $tester_max [get_ports {tx_valid rx_ready}]
 set_output_delay -clock tx_clk -min 0.0 [get_ports {tx_valid rx_ready}]
 
 # SPI chain 7 and the SPI pins
-set spi_budget [at_mean_arrival spi_clk]
+set spi_budget [list -clock spi_clk]
 foreach bit $spi_ports {
   set_input_delay {*}$spi_budget -max $tester_max [get_ports "rx_data\[$bit\]"]
   set_input_delay {*}$spi_budget -min 0.0 [get_ports "rx_data\[$bit\]"]

@@ -1,7 +1,7 @@
 # Colfax-L2C SPI port budgets
 
-source /opt/signoff/sdc.tcl
-set spi_budget [at_mean_arrival spi_clk]
+# The budgets count from the edge of spi_sclk at its pin, as for the link
+set spi_budget [list -clock spi_clk]
 
 # Inputs, chip select included, so that recovery from spi_cs_n is timed
 set_input_delay {*}$spi_budget -max 40.0 [get_ports {spi_mosi spi_cs_n}]
