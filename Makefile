@@ -33,7 +33,12 @@ include model/model.mk
 
 # Rebuild every result to GDS, run signoff in full, then the own checks
 # A failing signoff run still leaves its report, and the own checks run after it.
+# The own checks judge the final database that is there, without redoing the
+# stages before it: 'make signoff' builds it first, and a check fails when it
+# is missing.
 SIGNOFF_OUT := build/signoff/colfax_l2c
+FINAL_DB := $(FLOW_OUT)/final.odb
+NEED_FINAL = @test -f $(FINAL_DB) || { echo "$@: $(FINAL_DB) is missing; run make gds first"; exit 1; }
 .PHONY: signoff signoff-run own-checks check-final-targets check-final-skew check-scan check-reset check-drop
 signoff: $(FLOW_OUT)/final.gds timing-final
 	status=0; \
@@ -46,21 +51,27 @@ signoff-run:
 
 own-checks: check-final-targets check-final-skew check-scan check-reset check-drop core-bench
 
-check-final-targets: $(FLOW_OUT)/final.odb
-	$(FLOW_STAGE) check_final_targets $(FLOW_ODB_PYTHON) flow/check_targets.py $<
+check-final-targets:
+	$(NEED_FINAL)
+	$(FLOW_STAGE) check_final_targets $(FLOW_ODB_PYTHON) flow/check_targets.py $(FINAL_DB)
 
-check-final-skew: $(FLOW_OUT)/final.odb
-	$(FLOW_STAGE) skew_final env FLOW_SKEW_DB=$< FLOW_SKEW_JSON=$(FLOW_OUT)/skew_final.json $(FLOW_OPENROAD) flow/skew.tcl
+check-final-skew:
+	$(NEED_FINAL)
+	$(FLOW_STAGE) skew_final env FLOW_SKEW_DB=$(FINAL_DB) FLOW_SKEW_SPEF=$(FLOW_OUT)/final.spef FLOW_SKEW_JSON=$(FLOW_OUT)/skew_final.json \
+	  $(FLOW_OPENROAD) flow/skew.tcl
 
-check-scan: $(FLOW_OUT)/final.odb
-	tests/scan/run.sh $<
+check-scan:
+	$(NEED_FINAL)
+	tests/scan/run.sh $(FINAL_DB)
 
-check-reset: $(FLOW_OUT)/final.odb
+check-reset:
+	$(NEED_FINAL)
 	tests/reset/run.sh $(FLOW_OUT)/synth.v
-	tests/reset/run.sh $<
+	tests/reset/run.sh $(FINAL_DB)
 
 # Static drop at 1.25 times the workload's power, with its maps
-check-drop: $(FLOW_OUT)/final.odb
-	$(FLOW_STAGE) drop_activity flow/drop_activity.sh $< $(FLOW_OUT)/drop
-	$(FLOW_STAGE) drop env FLOW_DROP_DB=$< $(FLOW_OPENROAD) flow/drop.tcl
+check-drop:
+	$(NEED_FINAL)
+	$(FLOW_STAGE) drop_activity flow/drop_activity.sh $(FINAL_DB) $(FLOW_OUT)/drop
+	$(FLOW_STAGE) drop env FLOW_DROP_DB=$(FINAL_DB) $(FLOW_OPENROAD) flow/drop.tcl
 	grep -E "^drop: (VDD|VSS) |^drop: (PASS|FAIL)$$" $(FLOW_OUT)/logs/drop.log
