@@ -75,12 +75,12 @@ def drawn(number, datatype=0):
     return region
 
 
-def lattice(size_x, size_y, step_x, step_y):
-    """Fill boxes on a fixed grid over the fill area."""
+def lattice(size_x, size_y, step_x, step_y, shift_x=0.0, shift_y=0.0):
+    """Fill boxes on a fixed grid over the fill area, its origin shifted by the given amounts."""
     boxes = pya.Region()
     width, height, pitch_x, pitch_y = microns(size_x), microns(size_y), microns(step_x), microns(step_y)
-    for x in range(inside.left, inside.right - width, pitch_x):
-        for y in range(inside.bottom, inside.top - height, pitch_y):
+    for x in range(inside.left + microns(shift_x), inside.right - width, pitch_x):
+        for y in range(inside.bottom + microns(shift_y), inside.top - height, pitch_y):
             boxes.insert(pya.Box(x, y, x + width, y + height))
     return boxes
 
@@ -100,13 +100,13 @@ def fill(name, number, keepout, passes, spacing, target):
     present = density(number)
     needed = (target - present) * die.area()
     total = pya.Region()
-    for size_x, size_y, step_x, step_y in passes:
+    for size_x, size_y, step_x, step_y, *shift in passes:
         if needed <= 0:
             break
 
         # Clip the boxes and keep the whole ones, since a Boolean is far faster than an interaction test
         area = microns(size_x) * microns(size_y)
-        boxes = (lattice(size_x, size_y, step_x, step_y) - keepout - total.sized(microns(spacing))).with_area(area, area + 1, False)
+        boxes = (lattice(size_x, size_y, step_x, step_y, *shift) - keepout - total.sized(microns(spacing))).with_area(area, area + 1, False)
 
         # Take every n-th box when all of them would overshoot the target
         candidates = list(boxes.each())
@@ -114,7 +114,8 @@ def fill(name, number, keepout, passes, spacing, target):
         kept = pya.Region(candidates[::stride])
         total += kept
         needed -= len(candidates[::stride]) * area
-        print(f"{label}: {name}: {len(candidates)} boxes of {size_x} x {size_y} um fit, every {stride} kept")
+        print(f"{label}: {name}: {len(candidates)} boxes of {size_x} x {size_y} um fit (grid shifted by {shift or [0, 0]} um), "
+              f"every {stride} kept")
     top.shapes(layer(number, 22)).insert(total)
     print(f"{label}: {name}: {100.0 * present:.1f}% drawn, {total.count()} fill boxes, "
           f"{100.0 * density(number):.1f}% with fill, target {100.0 * target:.0f}%")
@@ -131,10 +132,17 @@ fill("Activ", 1, device_keepout, [(3.4, 3.4, 5.0, 5.0), (1.6, 1.6, 2.6, 2.6)], 1
 fill("GatPoly", 5, device_keepout, [(5.0, 1.4, 6.0, 2.5), (2.0, 0.8, 3.0, 1.8)], 1.0, fill_targets["GatPoly"])
 
 # Fill Metal1 to Metal5 wherever the wires leave room, over the rows too
+# Fill keeps 0.5 um from wires and 0.45 um from other fill (the kit asks 0.42
+# for both). After the square passes, narrow upright boxes and small squares
+# on shifted grids reach the gaps between Metal2's upright wires: with 0.6 um
+# and the squares alone, Metal2 came to 32.4% on the routed database of run
+# final-1, under the kit's 35% minimum.
+metal_passes = [(4.0, 4.0, 4.45, 4.45), (1.2, 1.2, 1.65, 1.65), (1.0, 3.0, 1.45, 3.45, 0.5, 0.0),
+                (1.0, 1.0, 1.45, 1.45, 0.7, 0.7)]
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
-    keepout = blocked.sized(microns(1.0)) + drawn(number).sized(microns(0.6)) + drawn(number, 2).sized(microns(0.6)) \
+    keepout = blocked.sized(microns(1.0)) + drawn(number).sized(microns(0.5)) + drawn(number, 2).sized(microns(0.5)) \
         + drawn(26).sized(microns(1.0))
-    fill(name, number, keepout, [(4.0, 4.0, 5.0, 5.0), (1.2, 1.2, 1.8, 1.8)], 0.6, fill_targets["Metal"])
+    fill(name, number, keepout, metal_passes, 0.45, fill_targets["Metal"])
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
