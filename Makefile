@@ -46,8 +46,10 @@ signoff: $(FLOW_OUT)/final.gds timing-final
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+# The full run renews runs/signoff.csv, the record of its main figures, which
+# is then committed with the run's record
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
 
 own-checks: check-final-targets check-final-skew check-scan check-reset check-drop core-bench
 
