@@ -12,6 +12,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import settings as flow_settings
 
 path = sys.argv[1]
+# A placed database has no tree or repair cells yet: its cells are then
+# grown by the growth from placement to the final database before the target
+# is applied, and the final database is judged as it is.
+placed_stage = "--placed" in sys.argv[2:]
 label = "check_targets"
 settings = flow_settings.load()
 print(f"{label}: reading {path} against {os.environ.get('FLOW_SETTINGS', 'flow/settings.tcl')}")
@@ -52,6 +56,11 @@ utilization = 100.0 * (cell_area + macro_area) / core_area
 target, tolerance = settings["utilization"], settings["utilization_tolerance"]
 print(f"{label}: utilization {utilization:.1f}% ({cell_area / 1e6:.3f} mm2 of cells, {macro_area / 1e6:.3f} mm2 "
       f"of macros, core {core_area / 1e6:.3f} mm2), target {target:.1f} +/- {tolerance:.1f}")
+if placed_stage:
+    growth = settings["placement_to_final_growth"]
+    utilization = 100.0 * (cell_area * (1.0 + growth) + macro_area) / core_area
+    print(f"{label}: placed database: {utilization:.1f}% with the cells grown by {100.0 * growth:.0f}%, "
+          "as from placement to the final database")
 if abs(utilization - target) > tolerance:
     problems.append(f"utilization {utilization:.1f}% is outside {target:.1f} +/- {tolerance:.1f}%")
 

@@ -107,7 +107,7 @@ flow-check: $(FLOW_OUT)/placed.odb
 	$(FLOW_STAGE) check_sdc_mbist $(FLOW_PYTHON) flow/check_sdc.py --mode mbist
 	$(FLOW_STAGE) check_macros $(FLOW_ODB_PYTHON) flow/check_macros.py $(FLOW_OUT)/placed.odb
 	$(FLOW_STAGE) check_power env FLOW_CHECK_DB=$(FLOW_OUT)/placed.odb $(FLOW_OPENROAD) flow/check_power.tcl
-	$(FLOW_STAGE) check_targets $(FLOW_ODB_PYTHON) flow/check_targets.py $(FLOW_OUT)/placed.odb
+	$(FLOW_STAGE) check_targets $(FLOW_ODB_PYTHON) flow/check_targets.py $(FLOW_OUT)/placed.odb --placed
 	$(FLOW_STAGE) check_sources $(FLOW_ODB_PYTHON) flow/check_sources.py $(FLOW_OUT)/placed.odb
 	$(FLOW_STAGE) signoff_early signoff run signoff/colfax_l2c.toml -j $(FLOW_THREADS) --early $(FLOW_OUT)/placed.odb --out build/signoff_early
 	$(FLOW_STAGE) flow_test $(FLOW_PYTHON) tests/flow/test_checks.py

@@ -17,6 +17,10 @@ set utilization_tolerance 3.0
 # after the tree, timing repair and hold repair. The 20% planned before gave
 # a core of 2,177.28 um and 60.2% utilization there.
 set tree_and_repair_allowance 0.39
+# Growth of the cells from placement to the final database, against which a
+# placed database is judged: run final-2 grew from 0.999 to 1.190 mm2 by
+# hold repair
+set placement_to_final_growth 0.19
 set site_width 0.48
 set row_height 3.78
 set core_ring 17.0

@@ -24,7 +24,7 @@ checks = {
     "check_power": lambda db, settings, sdc: ["env", f"FLOW_CHECK_DB={db}", "openroad", "-no_init", "-no_splash",
                                               "-threads", threads, "-exit", "flow/check_power.tcl"],
     "check_targets": lambda db, settings, sdc: ["env", f"FLOW_SETTINGS={settings}"] + odb_python
-    + ["flow/check_targets.py", db],
+    + ["flow/check_targets.py", db, "--placed"],
     "check_sources": lambda db, settings, config: odb_python + ["flow/check_sources.py", db]
     + (["--config", config] if config else []),
 }
