@@ -11,7 +11,7 @@ corrected words in idle cycles, an error manager retires failing ways,
 control and configuration flops are triplicated, and an SPI port gives access
 to configuration, counters, error injection and memory BIST.
 
-![Chip after the clock trees and hold repair, run final-1](runs/final-1.png)
+![Chip after detailed routing and fill cells, run final-2](runs/final-2.png)
 
 The interface (pins, flits, registers, collisions, resets) is in
 [doc/interface.rst](doc/interface.rst), the structure, clocks, floorplan,
@@ -23,64 +23,74 @@ the code in [doc/ecc.rst](doc/ecc.rst), the review table in
 
 ## Targets and results
 
-Figures are from the frozen RTL (commit 84b5ed3) in run final-1 unless a row
-says otherwise. "Run" names the record in `runs/` or the bench run that made
-the figure. Timing after the clock tree rests on placement parasitics, since
-no run has yet been extracted.
+Figures are from run final-2 (`runs/final-2.rst`): the frozen RTL with the
+changes listed under RTL freeze in the specification, through `make signoff`
+in a clean work tree that ended at commit 7b2b489, unless a row says
+otherwise. "Sign-off" figures are from its `signoff` run
+(`runs/signoff.csv`); "flow" figures from the flow's own timing, one corner a
+session. "Run" names the record in `runs/` or the bench run that made the
+figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 103 MHz (9.708 ns) | constrained at 9.708 ns in `func` and `mbist` | all |
-| Setup, slow corner, `func`, core and link clocks | 0 at sign-off | -0.134 ns (core), -0.045 ns (link) after the tree and hold repair | final-1 |
-| Setup and hold, transmit outputs | 0 | setup -4.600 ns, hold -0.649 ns (fast); the forwarded clock's model is wrong, see the record | final-1 |
-| Hold, fast corner, core and link clocks | 0 | +0.030 ns, +0.033 ns | final-1 |
-| Setup, `shift` (20 MHz) | 0 | core +19.0 ns, link +2.9 ns; scan-out pins -1.780 ns | final-1 |
-| Core skew | at most 0.6 ns | 0.599 ns slow, 0.338 ns fast (estimated wires) | final-1 |
+| Setup, slow corner | 0 at sign-off | sign-off: -5.48 ns (`mbist`), 1,847 endpoints; flow, extracted: -4.47 ns (`func`), -0.15 ns on placement estimates | final-2 |
+| Hold, every corner | 0 at sign-off | sign-off: -4.00 ns (`shift`, slow), -2.93 ns (`func`, slow, link inputs) | final-2 |
+| Transmit outputs against `tx_clk` | 0 | sign-off: setup met; hold -0.15 ns (fast) on 12 of 19 outputs | final-2 |
+| Core skew | at most 0.6 ns | 1.382 ns slow, 0.926 ns fast on extracted wires (0.556 ns on the tree stage's estimate) | final-2 |
 | Read-hit latency, request to response register | at most 8 core cycles | 6 cycles | core bench |
 | Scrub pass | 4,096/L idle cycles | 4,096 at L = 1 (2,048 at L = 2) | core bench |
 | Link busy, power-virus run | at least 95% | 100.0% | bench `test=workload` |
-| Cells | about 31,000 (sign-off limit 93,000) | 38,539 logic cells at L = 1 | final-1 |
-| Utilization | 56% | 56% placed, 60.2% after the tree and repair | final-1 |
-| Die and core | square, core plus pad ring | die 2,855 um, core 2,177.28 um | final-1 |
-| Global routing | no overflow | 0, Metal1 to Metal5 | final-1 |
-| Detailed routing | no markers | 0 after 37 passes; 73 antenna nets, one left after the first repair round | final-1 |
+| Cells | about 31,000 (sign-off limit 93,000) | 38,632 logic cells at L = 1 | final-2 |
+| Utilization | 56% | 55.3% on the final database | final-2 |
+| Die and core | square, core plus pad ring | die 2,946 um, core 2,268.00 um | final-2 |
+| Global routing | no overflow | 0, Metal1 to Metal5 | final-2 |
+| Detailed routing, antennas | no markers | 0 markers after 23 passes; 81 antenna nets, 0 after two rounds of diodes | final-2 |
+| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.59 mV (VDD), 9.85 mV (VSS), maps in `runs/final-2-drop-*.png`; sign-off `ir` passes | final-2 |
+| LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes) | final-2 |
+| DRC | clean | see Status and `signoff/pending` | final-2 |
+| Scan shift and reset on the final netlist | pass | all eight chains shift every bit; no control output X or Z after reset | final-2 |
 | Mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 18 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | CI |
 | Protocol models | no error within 5 minutes each | protocol 2.7 M states, pipeline 30.2 M states, both clean | `make model` |
-| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | 9.38 mV (VDD), 6.61 mV (VSS), an estimate on the trial netlist's tree database | own check |
-| DRC, LVS, antennas | clean | not run yet | |
-| MBIST and scan on the final netlist | pass | MBIST passes in RTL simulation; all eight chains shift on the trial netlist's stitched database | bench, own check |
 
 ## Status
 
-The RTL is frozen as of commit 84b5ed3 with the core and die outline that
-56% utilization gives (doc/specification.rst). The frozen RTL is placed,
-scanned, clocked and routed with no overflow and no router marker. The
-design is **not signed off**: no full `signoff` run has been made, since no
-run has yet reached a GDS.
+The design is **not signed off**. Run final-2 is the first pass of the
+frozen RTL to a GDS with the kit's seal ring and metal fill, with `signoff`
+in full in `func`, `shift` and `mbist` at all three corners; every miss
+stands in `signoff/pending` with its figure.
 
-Closed in the flow so far: the floorplan with each data column's macros in
-one bank and the three tag copies reading into one channel (R19, runs
-route-1 and route-2), scan stitching by location into eight chains, clock
-trees within the skew limit, the twelve core supply pads joined to a closed
-core ring (`check_power`), hold repair one mode and corner a session, global
-routing with no overflow, detailed routing with no marker, and the own checks
-for scan shift, reset X and drop, each seen to fail on a broken input.
+Closed: RTL freeze with the outline that 56% gives (55.3% on the final
+database), scan in eight chains stitched by location, clock trees, the power
+grid with all twelve core supply pads joined to a closed ring, global and
+detailed routing with no overflow and no marker, antenna repair, fill cells,
+GDS with seal ring and metal fill, and coverage in CI. In the `signoff` run,
+design, size, bench, coverage, structure, placement, antenna, equivalence,
+RTL against the final netlist, crossings, constraints, exceptions, the SDC,
+parasitics, the grid, routing, power, IR and LVS pass. Of the own checks on
+the final database, utilization, scan shift, reset, drop and the core bench
+pass; core skew fails.
 
-Open:
+Open, with the cause found so far:
 
-- Antenna repair on the routed wires (one net left of 73), fill, GDS with seal ring
-  and metal fill, the full `signoff` run and the first routed drop maps.
-  The first `make signoff` from a clean checkout is still to be run.
-- The forwarded clock `tx_clk` leaves through an XOR DDR cell, and OpenSTA
-  pairs each of its edges with either branch, so the transmit outputs read
-  -2.08 ns of hold before repair. The clock needs a model or a structure in
-  which each edge follows its own branch (runs/final-1.rst).
-- Utilization after the tree and repair is 60.2%, above 56% +/- 3.
-- The cell count is 24% above the planned 31,000, mostly in the register
+- Timing on the routed wires. The tag macros stand in a row across the
+  middle of the core, and Metal4 is held back over every macro so that
+  detailed routing converges. Nets and clock nets that cross the row go
+  round it: clock routes are 2.4 times their half-perimeter, core skew on
+  extracted wires is 1.38 ns, and small cells drive up to 0.45 pF. This
+  gives the setup misses, most hold misses, the capacitance, slew and
+  clock-slew misses. Timing repair after global routing, on the routes'
+  own parasitics, is the next step; a hold repair on the routed database
+  was tried and did not finish (`runs/final-2.rst`).
+- Link and scan inputs miss hold now that their budgets count from the pin
+  edge, as sign-off reads them: the flow repaired hold against the earlier
+  budgets.
+- Link port registers: the falling-edge capture flops of `rx_data` sit
+  1.7 ns after the mean of the link port registers (limit 0.6 ns).
+- DRC: see `signoff/pending`.
+- The cell count is 25% above the planned 31,000, mostly in the register
   file and the two flop-based link FIFOs.
-- Every open item of the sign-off is listed with its figure in
-  `signoff/pending`.
 
 ## Tools
 
