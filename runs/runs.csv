@@ -19,4 +19,4 @@ final-1-route,2026-12-20,1eb05b5,detailed route,,,,0,0,,,37 passes to no marker 
 final-2-hold,2026-12-20,5c1fd46,hold,-0.152,-0.161,0.030,,,1190000,55.3,tx_clk through a clock gate; falling-edge DDR flops on the forwarded clock's leaf; tx outputs +0.398 setup and +0.032 hold; skew 0.556 ns; placement parasitics
 final-2-route,2026-12-20,5c1fd46,global route,-3.033,-423.724,-0.385,0,,,,routes' parasitics; nets and clock nets crossing the tag macros' row routed round it; clock routes 2.4 times their half-perimeter
 tag-m4-trial,2026-12-20,uncommitted,global route,-2.967,-248.093,-0.274,0,,,,0.74 of Metal4 held back over the tag macros only; clock routes 6% shorter; not taken further
-final-2,2026-12-20,7b2b489,final,-5.476,,-4.000,0,,1191000,55.3,signoff run: setup -5.48 (mbist slow) and hold -4.00 (shift slow) on detoured routes and pin-edge input budgets; core skew 1.382 ns extracted; LVS and IR pass; drop 10.59 mV
+final-2,2026-12-20,7b2b489,final,-5.476,,-4.000,0,174024,1191000,55.3,signoff run (DRC 173710 of them GFil.j from fill): setup -5.48 (mbist slow) and hold -4.00 (shift slow) on detoured routes and pin-edge input budgets; core skew 1.382 ns extracted; LVS and IR pass; drop 10.59 mV

@@ -48,7 +48,7 @@ figure.
 | Detailed routing, antennas | no markers | 0 markers after 23 passes; 81 antenna nets, 0 after two rounds of diodes | final-2 |
 | Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.59 mV (VDD), 9.85 mV (VSS), maps in `runs/final-2-drop-*.png`; sign-off `ir` passes | final-2 |
 | LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes) | final-2 |
-| DRC | clean | see Status and `signoff/pending` | final-2 |
+| DRC | clean | 174,024 markers: 173,710 where GatPoly fill crosses Activ fill, 292 at the pad joints' TopVia2 cuts, 12 unslotted pad joints, 9 fill windows, 1 NWell notch | final-2 |
 | Scan shift and reset on the final netlist | pass | all eight chains shift every bit; no control output X or Z after reset | final-2 |
 | Mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 18 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | CI |
@@ -88,7 +88,12 @@ Open, with the cause found so far:
   budgets.
 - Link port registers: the falling-edge capture flops of `rx_data` sit
   1.7 ns after the mean of the link port registers (limit 0.6 ns).
-- DRC: see `signoff/pending`.
+- DRC: GatPoly fill that crosses Activ fill needs a 0.18 um end cap
+  (`flow/fill.py`), the pad joints need cuts that clear the ring's own
+  TopVia2 cuts and widths of 30 um at most (`flow/pad_joints.tcl`), nine
+  800 um windows around the tag macros want more metal fill, and one NWell
+  notch is open. The bond pads' exit-length markers stand inside the kit's
+  cells, which sign-off leaves out.
 - The cell count is 25% above the planned 31,000, mostly in the register
   file and the two flop-based link FIFOs.
 
