@@ -66,7 +66,8 @@ database), scan in eight chains stitched by location, clock trees, the power
 grid with all twelve core supply pads joined to a closed ring, global and
 detailed routing with no overflow and no marker, antenna repair, fill cells,
 GDS with seal ring and metal fill, and coverage in CI. In the `signoff` run,
-design, size, bench, coverage, structure, placement, antenna, equivalence,
+design, size, bench, coverage, mutants, gate-level simulation, structure,
+placement, antenna, equivalence,
 RTL against the final netlist, crossings, constraints, exceptions, the SDC,
 parasitics, the grid, routing, power, IR and LVS pass. Of the own checks on
 the final database, utilization, scan shift, reset, drop and the core bench
