@@ -227,15 +227,17 @@ report, a review or a failing test, and each is recorded here and in
 ============================== =========================================================
 Change                         Reason
 ============================== =========================================================
-``tx_clk`` leaves through a    run ``final-1`` (``runs/final-1.rst``): with the forwarded
-clock gate on ``rx_clk``, in   clock made by a DDR cell (two flops and an XOR), OpenSTA
-place of a DDR cell            derived either edge of ``tx_clk`` from either flop, and
-                               the transmit outputs read -4.6 ns of setup and -0.65 ns of
-                               hold that no delay could mend
-The data macros' pins are      ``signoff``'s ``rtl`` check could not elaborate the RTL
-connected by name in           against its macro models, which carry supply pins that an
-``sram_data``, in place of     implicit ``.*`` connection has no signal for. The
-``.*``                         synthesized netlist is unchanged, byte for byte
+``tx_clk`` by a clock gate     ``tx_clk`` now leaves through a clock gate on ``rx_clk``
+                               in place of a DDR cell (two flops and an XOR). With the
+                               DDR cell, OpenSTA derived either edge of ``tx_clk`` from
+                               either flop, and the transmit outputs read -4.6 ns of
+                               setup and -0.65 ns of hold that no delay could mend (run
+                               ``final-1``, ``runs/final-1.rst``).
+``sram_data`` pins by name     The data macros' pins are connected by name in place of
+                               ``.*``. ``signoff``'s ``rtl`` check could not elaborate
+                               the RTL against its macro models, which carry supply pins
+                               that ``.*`` has no signal for. The synthesized netlist
+                               is unchanged, byte for byte.
 ============================== =========================================================
 
 The 67 pads are placed as follows. Core supply pads stand at the middle of

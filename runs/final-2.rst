@@ -54,15 +54,15 @@ finish 38, GDS 13, seal ring 3.
 Timing after hold repair, placement parasitics (``flow/timing.tcl``, one
 corner a session), worst slack by group in ns:
 
-=============  ===========  ===========  ===========  ===========
-group          func setup,  func hold,   shift setup, shift hold,
-               slow         fast         slow         fast
-=============  ===========  ===========  ===========  ===========
-core_clk       -0.152       +0.030       +21.663      +0.030
-link_clk       +0.032       +0.061       +2.814       +0.033
-tx_clk         +0.398       +0.032       +0.757       +0.034
-spi_clk        +41.088      +0.157       +19.946      +0.157
-=============  ===========  ===========  ===========  ===========
+=============  ============  ============  ============  ============
+group          func setup,   func hold,    shift setup,  shift hold,
+               slow          fast          slow          fast
+=============  ============  ============  ============  ============
+core_clk       -0.152        +0.030        +21.663       +0.030
+link_clk       +0.032        +0.061        +2.814        +0.033
+tx_clk         +0.398        +0.032        +0.757        +0.034
+spi_clk        +41.088       +0.157        +19.946       +0.157
+=============  ============  ============  ============  ============
 
 The transmit outputs, -4.60 ns of setup and -0.65 ns of hold in run
 ``final-1``, now meet both. The core_clk miss is one path from the fill
