@@ -71,7 +71,7 @@ check-final-targets:
 
 check-final-skew:
 	$(NEED_FINAL)
-	$(FLOW_STAGE) skew_final env FLOW_SKEW_DB=$(FINAL_DB) FLOW_SKEW_SPEF=$(FLOW_OUT)/final.spef FLOW_SKEW_JSON=$(FLOW_OUT)/skew_final.json \
+	$(FLOW_STAGE) skew_final env FLOW_SKEW_DB=$(FINAL_DB) FLOW_SKEW_SPEF=$(FLOW_OUT)/final_CORNER.spef FLOW_SKEW_JSON=$(FLOW_OUT)/skew_final.json \
 	  $(FLOW_OPENROAD) flow/skew.tcl
 
 check-scan:

@@ -139,6 +139,39 @@ def lattice(size_x, size_y, step_x, step_y, shift_x=0.0, shift_y=0.0):
     return boxes
 
 
+def bands(blocked, vertical, length, step, shift, widest=5.0, spacing=0.45):
+    """Boxes as wide as each free gap, cut from bands of the given length that run across the wires."""
+    length_dbu = microns(length)
+    starts = range((inside.bottom if vertical else inside.left) + microns(shift),
+                   (inside.top if vertical else inside.right) - length_dbu, microns(step))
+    strips = pya.Region([pya.Box(inside.left, start, inside.right, start + length_dbu) if vertical
+                         else pya.Box(start, inside.bottom, start + length_dbu, inside.top) for start in starts])
+
+    # Keep the parts of the free ground that span a band's whole length
+    # Shrinking by just under half the length leaves a 2 nm sliver where
+    # the band is free end to end, and growing it back gives that box.
+    half = length_dbu // 2 - 1
+    pieces = (pya.Region(inside) - blocked) & strips
+    if vertical:
+        boxes = pieces.sized(0, -half, 2).sized(0, half, 2).rectangles().with_bbox_height(length_dbu, length_dbu + 1, False)
+    else:
+        boxes = pieces.sized(-half, 0, 2).sized(half, 0, 2).rectangles().with_bbox_width(length_dbu, length_dbu + 1, False)
+
+    # Cut boxes wider than the kit's 5 um into 4 um pieces, then drop any under 1 um
+    def across(region, low, high=None):
+        return region.with_bbox_width(low, high, False) if vertical else region.with_bbox_height(low, high, False)
+
+    wide = across(boxes, microns(widest) + 1)
+    if not wide.is_empty():
+        piece, gap = microns(widest - 1.0), microns(spacing)
+        cuts = pya.Region([pya.Box(x + piece, inside.bottom, x + piece + gap, inside.top) if vertical
+                           else pya.Box(inside.left, x + piece, inside.right, x + piece + gap)
+                           for x in range(inside.left if vertical else inside.bottom,
+                                          inside.right if vertical else inside.top, piece + gap)])
+        boxes = (boxes - wide) + (wide - cuts)
+    return across(boxes, microns(1.0), microns(widest) + 1)
+
+
 shape_store = pya.DeepShapeStore()
 
 
@@ -179,12 +212,18 @@ def tile_area(region, tile):
     return near.area(tile)
 
 
-def spread(boxes, wanted):
-    """Split boxes into an evenly spread share of the wanted count and the rest."""
-    count = min(len(boxes), max(0, math.ceil(wanted)))
+def spread(boxes, needed):
+    """Split boxes into an evenly spread share that covers the needed area and the rest."""
+    if not boxes:
+        return [], []
+    count = min(len(boxes), max(0, math.ceil(needed * len(boxes) / area_of(boxes))))
     chosen = {index * len(boxes) // count for index in range(count)} if count else set()
     return [box for index, box in enumerate(boxes) if index in chosen], \
         [box for index, box in enumerate(boxes) if index not in chosen]
+
+
+def area_of(boxes):
+    return sum(box.area() for box in boxes)
 
 
 def corners(region):
@@ -201,7 +240,7 @@ fill_boxes = {}
 
 
 def fill(name, number, keepout, passes, spacing, target, end_cap_over=None):
-    """Add grid boxes that clear the keepout whole, large ones first, until every tile and the die reach the target density."""
+    """Add boxes that clear the keepout whole, pass by pass, until every tile and the die reach the target density."""
     present = coverage(number)
     needed = [target * tile.area() - tile_area(present, tile) for tile in tiles]
     needed_die = target * die.area() - present.area()
@@ -209,15 +248,21 @@ def fill(name, number, keepout, passes, spacing, target, end_cap_over=None):
     # Merge the keepout once, since every pass would otherwise merge it again in its Boolean
     keepout = keepout.merged()
     total = pya.Region()
-    for size_x, size_y, step_x, step_y, *shift in passes:
+    for spec in passes:
         if max(needed) <= 0 and needed_die <= 0:
             break
 
         # Clip the boxes and keep the whole ones, since a Boolean is far faster than an interaction test
         # A single Boolean against the keepout and the spaced fill gives the same boxes as two in a row.
-        area = microns(size_x) * microns(size_y)
         blocked_now = keepout + total.sized(microns(spacing))
-        boxes = (lattice(size_x, size_y, step_x, step_y, *shift) - blocked_now).with_area(area, area + 1, False)
+        if spec[0] == "bands":
+            boxes = bands(blocked_now, *spec[1:])
+            shape = f"in {spec[2]} um bands (shifted by {spec[4]} um)"
+        else:
+            size_x, size_y, step_x, step_y, *shift = spec
+            area = microns(size_x) * microns(size_y)
+            boxes = (lattice(size_x, size_y, step_x, step_y, *shift) - blocked_now).with_area(area, area + 1, False)
+            shape = f"of {size_x} x {size_y} um (grid shifted by {shift or [0, 0]} um)"
 
         # Drop boxes whose edges lie within the end cap of another layer's fill, with the kit's own GFil.j test
         if end_cap_over is not None:
@@ -235,20 +280,20 @@ def fill(name, number, keepout, passes, spacing, target, end_cap_over=None):
         kept = []
         rest = []
         for index, found in enumerate(candidates):
-            taken, left = spread(found, needed[index] / area)
+            taken, left = spread(found, needed[index])
             kept += taken
             rest += left
-            needed[index] -= len(taken) * area
-        needed_die -= len(kept) * area
+            needed[index] -= area_of(taken)
+        needed_die -= area_of(kept)
 
         # Then take from the rest until the die reaches its target
-        taken, left = spread(rest, needed_die / area)
+        taken, left = spread(rest, needed_die)
         kept += taken
-        needed_die -= len(taken) * area
+        needed_die -= area_of(taken)
         if kept:
             total.insert(kept)
-        print(f"{label}: {name}: {boxes.count()} boxes of {size_x} x {size_y} um fit (grid shifted by {shift or [0, 0]} um), "
-              f"{len(kept)} kept")
+        print(f"{label}: {name}: {boxes.count()} boxes {shape} fit, {len(kept)} kept, "
+              f"{area_of(kept) * dbu * dbu:.0f} um2")
     top.shapes(layer(number, 22)).insert(total)
     fill_boxes[number] = corners(total)
     print(f"{label}: {name}: {100.0 * present.area() / die.area():.1f}% drawn, {total.count()} fill boxes, "
@@ -276,37 +321,28 @@ def fill_devices():
 
 # Fill Metal1 to Metal5 wherever the wires leave room, over the rows too
 # Fill keeps the kit's 0.42 um from wires and 0.45 um from other fill. After
-# the square passes, 1 um wide boxes along each layer's routing direction are
-# centred between two tracks, on each of four neighbouring half-track
-# positions in turn, so that every gap of four free tracks (2.2 um between
-# Metal2 wires) takes one. With 0.5 um from wires and a grid that ignored the
-# tracks, the middle of the core stayed under 25% on Metal2 to Metal4 in run
-# final-2 (M2Fil.h to M4Fil.h).
-def track_passes(across_x, pitch):
-    """Narrow boxes across the wires of one layer, centred between its tracks, one pass per half-track offset."""
-    step = 4 * pitch
-    start = (inside.left - die.left if across_x else inside.bottom - die.bottom) * dbu
-    passes = []
-    for offset in range(4):
-        shift = round(((offset + 0.5) * pitch - 0.5 - start) % step, 3)
-        passes.append((1.0, 3.0, step, 3.45, shift, 0.0) if across_x else (3.0, 1.0, 3.45, step, 0.0, shift))
-    return passes
-
-
-def fill_metal(name, number, across_x, pitch):
-    square_passes = [(4.0, 4.0, 4.45, 4.45), (1.2, 1.2, 1.65, 1.65)]
+# the 4 um squares, each layer is cut into bands across its wires, 4, 2 and
+# then 1 um long, and every free gap that spans a band end to end becomes one
+# box as wide as the gap. Grids of fixed boxes filled only the gaps they
+# happened to line up with, which left the middle of the core under 25% on
+# Metal2 to Metal4 in run final-2, and one Metal2 window at 24.89% in run
+# column-east even with boxes centred between the tracks (M2Fil.h).
+def fill_metal(name, number, vertical):
+    square_pass = [(4.0, 4.0, 4.45, 4.45)]
+    band_passes = [("bands", vertical, 4.0, 4.45, 0.0), ("bands", vertical, 2.0, 2.45, 1.0),
+                   ("bands", vertical, 1.0, 1.45, 0.3)]
     small_pass = [(1.0, 1.0, 1.45, 1.45, 0.7, 0.7)]
     keepout = metal_blocked[number].sized(microns(1.0)) + drawn(number).sized(microns(0.42)) \
         + drawn(number, 2).sized(microns(0.42)) + drawn(26).sized(microns(1.0))
-    fill(name, number, keepout, square_passes + track_passes(across_x, pitch) + small_pass, 0.45, fill_targets["Metal"])
+    fill(name, number, keepout, square_pass + band_passes + small_pass, 0.45, fill_targets["Metal"])
 
 
-# Track pitches of the platform's routing layers, with the tracks starting at the die's corner
+# Routing direction of each metal layer on the platform
 jobs = [("Activ and GatPoly", (1, 5), fill_devices)]
-for name, number, across_x, pitch in (("Metal1", 8, False, 0.42), ("Metal2", 10, True, 0.48), ("Metal3", 30, False, 0.42),
-                                      ("Metal4", 50, True, 0.48), ("Metal5", 67, False, 0.42)):
-    jobs.append((name, (number,), lambda name=name, number=number, across_x=across_x, pitch=pitch:
-                 fill_metal(name, number, across_x, pitch)))
+for name, number, vertical in (("Metal1", 8, False), ("Metal2", 10, True), ("Metal3", 30, False),
+                               ("Metal4", 50, True), ("Metal5", 67, False)):
+    jobs.append((name, (number,), lambda name=name, number=number, vertical=vertical:
+                 fill_metal(name, number, vertical)))
 
 # Fill each group of layers in its own process
 # The processes are forked after the layout is read, so each one starts from

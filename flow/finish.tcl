@@ -1,7 +1,7 @@
 # Colfax-L2C fill cells and final database
 
 source flow/common.tcl
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 
 # Fill the rows with plain fill cells
 # Decap cells break Metal1 spacing (M1.b) here, so none are used.
@@ -116,11 +116,8 @@ puts "finish: $restored fill cells put back beside open stretches of the facing 
 check_placement -verbose
 global_connect
 
-# Write the database and the DEF before extraction, which drops the router's patches
+# Write the database and the DEF
+# flow/extract.tcl extracts the wires in a session of its own, since
+# extraction drops the router's patches from the database in memory.
 write_db $out/final.odb
 write_def $out/final.def
-
-# Extract the wires for the final reports
-source $::env(FLOW_RC)
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-write_spef $out/final.spef

@@ -7,6 +7,7 @@ name=$2
 shift 2
 mkdir -p "$out/logs"
 log="$out/logs/$name.log"
+export FLOW_STAGE_LOG="$log"
 
 echo "flow: $name started"
 start=$(date +%s)

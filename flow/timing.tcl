@@ -23,7 +23,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Take extracted parasitics after routing, else the global route's or the placement's estimate
 set parasitics $::env(FLOW_PARASITICS)
 if {$parasitics eq "extracted"} {
-  read_spef $out/$stage.spef
+  # This corner's copy of the extraction (flow/extract.tcl)
+  read_spef $out/${stage}_$corner.spef
 } elseif {$parasitics eq "global_route"} {
   estimate_parasitics -global_routing
 } else {

@@ -1,0 +1,191 @@
+# Colfax-L2C timing ECO on the routed, extracted database
+#
+# Repairs slew, load, setup and hold on the detailed routes' extracted wires
+# at the slow and fast corners, legalizes the new and resized cells, and
+# routes the changed nets globally. The nets whose pins changed or moved lose
+# their detailed wires here; flow/eco_route.tcl routes them again.
+# Run column-east read -0.69 ns of setup on its extracted wires after repair
+# at global routing had read -0.04 ns: 1,000 um nets driven by the buf_1
+# fanout buffers of placement-stage repair, which only the routed wires show.
+
+source flow/common.tcl
+foreach corner {slow fast} variable {FLOW_ROUTE_VIEW_LIBS_SLOW FLOW_ROUTE_VIEW_LIBS_FAST} {
+  foreach lib $::env($variable) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(FLOW_ECO_IN)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(FLOW_RC)
+set_wire_rc -clock -layers $clock_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
+set_propagated_clock [all_clocks]
+source flow/tree_timing.tcl
+
+# The routed wires at each corner's capacitance (flow/extract.tcl)
+set spef [file rootname $::env(FLOW_ECO_SPEF)]
+read_spef -corner slow ${spef}_slow.spef
+read_spef -corner fast ${spef}_fast.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Margins over the extracted wires, for the rerouted nets
+# The changed nets are timed on their global routes here and are routed in
+# detail afterwards.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+
+# Record every cell's master and place and every signal net's pins
+proc eco_snapshot {} {
+  set cells {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+lassign [eco_snapshot] cells_before nets_before
+
+# The global router follows the netlist's changes from here; the guides of
+# the nets that keep their pins stay as detailed routing left them.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Hold back Metal4 over the macros whole, as flow/route.tcl does
+# Without it the changed nets were routed over the tag macros on Metal4, and
+# the detailed router stalled at about 1,300 shorts with their supply straps.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer Metal4 -adjustment 1.0
+  }
+}
+global_route -start_incremental -allow_congestion
+
+# Clock-pin slew edits planned at the typical corner (flow/eco_clock.tcl)
+# Pins are looked up one at a time, since get_pins matches no escaped name in a list
+proc eco_clock_buffer {name pins x y} {
+  set loads {}
+  foreach pin $pins {
+    set found [get_pins -quiet $pin]
+    if {$found eq ""} {
+      error "eco: no pin $pin for $name"
+    }
+    lappend loads $found
+  }
+  insert_buffer -buffer_cell $::eco_clock_buffer_cell -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+
+  # Find the new net from a load, since insert_buffer appends a number to the names
+  set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if {![string match ${name}* $driver]} {
+    error "eco: $name was not inserted ([lindex $pins 0] is driven by $driver)"
+  }
+  $net setSigType CLOCK
+}
+set eco_clock_buffer_cell sg13g2_buf_16
+
+# Output-pad edits planned one corner a session (flow/eco_pads.tcl)
+proc eco_pad_delay {port pad cell} {
+  set net [[[[ord::get_db_block] findInst $pad] findITerm c2p] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name eco_pad_[string map {[ _ ] {}} $port]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pad/c2p] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+}
+source $::env(FLOW_ECO_PLAN)
+
+# Repair on the routes
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+# Legalize only the new and resized cells
+# With every cell free, legalizing 168 resized and 204 new cells moved 1,252
+# others, and the detailed router then stalled at about 920 markers on the
+# 2,933 nets rerouted round them.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] && \
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the detailed wires off every net whose pins changed or moved
+lassign [eco_snapshot] cells_after nets_after
+set moved {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+    dict set moved $name 1
+  }
+}
+set changed 0
+set block [ord::get_db_block]
+dict for {name pins} $nets_after {
+  set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  if {!$redo} {
+    foreach pin $pins {
+      set slash [string last / $pin]
+      if {$slash > 0 && [dict exists $moved [string range $pin 0 [expr {$slash - 1}]]]} {
+        set redo 1
+        break
+      }
+    }
+  }
+  if {$redo} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+set added [llength [lmap name [dict keys $cells_after] {expr {[dict exists $cells_before $name] ? [continue] : $name}}]]
+set removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
+puts "eco: $added cells added, $removed removed, [expr {[dict size $moved] - $added}] resized or moved, $changed nets to route again"
+
+global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+global_connect
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(FLOW_ECO_OUT)
