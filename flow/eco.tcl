@@ -158,6 +158,7 @@ dict for {name cell} $cells_after {
   }
 }
 set changed 0
+set narrowed 0
 set block [ord::get_db_block]
 dict for {name pins} $nets_after {
   set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
@@ -175,12 +176,20 @@ dict for {name pins} $nets_after {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    # Route a changed clock trunk at the normal width
+    # Incremental global routing stopped with GRT-0183 (heap underflow) on a
+    # trunk that kept its wide rule after a buffer was set among its sinks.
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr narrowed
+    }
     incr changed
   }
 }
 set added [llength [lmap name [dict keys $cells_after] {expr {[dict exists $cells_before $name] ? [continue] : $name}}]]
 set removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
 puts "eco: $added cells added, $removed removed, [expr {[dict size $moved] - $added}] resized or moved, $changed nets to route again"
+puts "eco: $narrowed changed clock trunks routed without the wide rule"
 
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 global_connect
