@@ -52,8 +52,11 @@ SIGNOFF_OUT := build/signoff/colfax_l2c
 FINAL_DB := $(FLOW_OUT)/final.odb
 NEED_FINAL = @test -f $(FINAL_DB) || { echo "$@: $(FINAL_DB) is missing; run make gds first"; exit 1; }
 .PHONY: signoff signoff-run own-checks check-final-targets check-final-skew check-scan check-reset check-drop check-drop-test check-mbist check-mbist-test
-signoff: $(FLOW_OUT)/final.gds timing-route timing-final
+# The flow's own timing and skew reports are made first, and a miss among
+# them stops neither sign-off nor the own checks
+signoff: $(FLOW_OUT)/final.gds
 	status=0; \
+	$(MAKE) -k timing-route timing-final || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

@@ -138,7 +138,7 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `make core-bench` | read-hit latency and scrub pass length from the core-level bench |
 | `make signoff` | every stage from a clean checkout to GDS, the timing at global route and on extracted wires, then `signoff run` in full and the own checks (several hours, outside CI) |
-| `make stitch cts route finish gds` | the stages after placement, each on a copy of the one before |
+| `make stitch cts route eco finish gds` | the stages after placement, each on a copy of the one before; `eco` repairs timing, slew and clock-pin slew on the routed, extracted database and routes the changed nets again |
 | `make timing-repair timing-route timing-final` | timing of each mode, one corner a session, with core skew at global route |
 | `make own-checks` | utilization, core skew on extracted wires, scan shift, MBIST and reset on the final netlist, static drop, core bench |
 | `make check-drop-test`, `make check-mbist-test` | the drop and MBIST checks on bad inputs (a pad off the ring, a macro pin off the grid, a stuck SRAM cell) |
