@@ -28,6 +28,7 @@ bench-signoff:
 
 # Run the unit benches
 unit-tests: core-bench model-tests
+	tests/opens/run.sh
 	tests/bch/run.sh
 	tests/link/run.sh
 	tests/tmr/run.sh

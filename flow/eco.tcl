@@ -33,6 +33,12 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Keep the library's don't-use cells and the size-1 buffer out of the repairs
+# The first round's repair_design split a T2 register's fanout with a buf_1,
+# which came to drive 0.16 pF once routed (1.03 ns of slew), since the new
+# nets are timed without wires here.
+set_dont_use [concat $dont_use sg13g2_buf_1]
+
 # Margins over the extracted wires, for the rerouted nets
 # The changed nets are timed on their global routes here and are routed in
 # detail afterwards.
@@ -191,7 +197,7 @@ set removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $c
 puts "eco: $added cells added, $removed removed, [expr {[dict size $moved] - $added}] resized or moved, $changed nets to route again"
 puts "eco: $narrowed changed clock trunks routed without the wide rule"
 
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $out/congestion_$::env(FLOW_ECO_NAME).rpt
 global_connect
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -11,7 +11,7 @@ source $::env(FLOW_RC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 set_thread_count $route_threads
-set report $out/route_drc_eco.rpt
+set report $out/route_drc_$::env(FLOW_ECO_NAME).rpt
 
 # Route again every net that ties two pins of one macro together
 # On a routed database the detailed router stopped with DRT-1231 (no access
@@ -38,6 +38,18 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: $tied nets that tie two pins of one macro lose their wires"
+
+# Route every wide-rule clock trunk afresh from its guides
+# Routed in place, seven of them came out open in run column-east's ECO:
+# the router took up parts of their wires and did not join them again.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunks
+  }
+}
+puts "eco_route: $trunks wide-rule clock trunks lose their wires"
 
 # Route; a pin left without an access point takes its net's wires off, then again
 set attempts 0
@@ -69,13 +81,13 @@ while {[catch {detailed_route -droute_end_iter $route_iterations -output_drc $re
 }
 
 set rounds 0
-while {[check_antennas -report_file $out/antenna_eco.rpt] && $rounds < $antenna_route_rounds} {
+while {[check_antennas -report_file $out/antenna_$::env(FLOW_ECO_NAME).rpt] && $rounds < $antenna_route_rounds} {
   repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
   global_connect
   detailed_route -droute_end_iter $route_iterations -output_drc $report -verbose 1
   incr rounds
 }
-check_antennas -report_file $out/antenna_eco.rpt
+check_antennas -report_file $out/antenna_$::env(FLOW_ECO_NAME).rpt
 
 set markers 0
 if {[file exists $report]} {

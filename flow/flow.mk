@@ -205,34 +205,41 @@ FLOW_EXTRACT = $(FLOW_OPENROAD) flow/extract.tcl
 .PHONY: eco
 eco: $(FLOW_OUT)/5_3_eco.odb
 
+# One round: $(1) the routed database in, $(2) the round's name, $(3) the database out
+define FLOW_ECO_ROUND
+	$(FLOW_STAGE) $(2)_extract env FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_EXTRACT_DB=$(1) \
+	  FLOW_EXTRACT_SPEF=$(1:.odb=.spef) $(FLOW_EXTRACT)
+	rm -f $(FLOW_OUT)/$(2)_plan.tcl
+	$(FLOW_STAGE) $(2)_clock env FLOW_LIBS_TYPICAL="$(FLOW_LIBS_TYPICAL)" FLOW_ECO_DB=$(1) \
+	  FLOW_ECO_SPEF=$(1:.odb=.spef) FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl $(FLOW_OPENROAD) flow/eco_clock.tcl
+	$(FLOW_STAGE) $(2)_pads_fast env FLOW_CORNER=fast FLOW_ECO_DB=$(1) FLOW_ECO_SPEF=$(1:.odb=.spef) \
+	  FLOW_ECO_PADS=$(FLOW_OUT)/$(2)_pads FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl $(FLOW_OPENROAD) flow/eco_pads.tcl
+	$(FLOW_STAGE) $(2)_pads_slow env FLOW_CORNER=slow FLOW_ECO_DB=$(1) FLOW_ECO_SPEF=$(1:.odb=.spef) \
+	  FLOW_ECO_PADS=$(FLOW_OUT)/$(2)_pads FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl $(FLOW_OPENROAD) flow/eco_pads.tcl
+	$(FLOW_STAGE) $(2)_view $(FLOW_ODB_PYTHON) flow/eco_view.py $(1) $(FLOW_OUT)/$(2)_in_view.odb
+	$(FLOW_STAGE) $(2) env FLOW_ECO_IN=$(FLOW_OUT)/$(2)_in_view.odb FLOW_ECO_SPEF=$(1:.odb=.spef) FLOW_ECO_NAME=$(2) \
+	  FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl FLOW_ECO_OUT=$(FLOW_OUT)/$(2)_view.odb $(FLOW_OPENROAD) flow/eco.tcl
+	$(FLOW_STAGE) $(2)_restore $(FLOW_ODB_PYTHON) flow/route_restore.py $(FLOW_OUT)/$(2)_view.odb $(FLOW_OUT)/$(2)_grt.odb
+	$(FLOW_STAGE) $(2)_route env FLOW_ECO_IN=$(FLOW_OUT)/$(2)_grt.odb FLOW_ECO_OUT=$(3) FLOW_ECO_NAME=$(2) \
+	  $(FLOW_OPENROAD) flow/eco_route.tcl
+endef
+
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/5_2_route.odb flow/extract.tcl flow/eco_clock.tcl flow/eco_pads.tcl flow/eco_view.py flow/eco.tcl flow/route_restore.py \
   flow/eco_route.tcl $(FLOW_TREE) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/stamps/eco
-	$(FLOW_STAGE) eco_extract env FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_EXTRACT_DB=$(FLOW_OUT)/5_2_route.odb \
-	  FLOW_EXTRACT_SPEF=$(FLOW_OUT)/5_2_route.spef $(FLOW_EXTRACT)
-	$(FLOW_STAGE) eco_clock env FLOW_LIBS_TYPICAL="$(FLOW_LIBS_TYPICAL)" FLOW_ECO_DB=$(FLOW_OUT)/5_2_route.odb \
-	  FLOW_ECO_SPEF=$(FLOW_OUT)/5_2_route.spef FLOW_ECO_PLAN=$(FLOW_OUT)/eco_plan.tcl $(FLOW_OPENROAD) flow/eco_clock.tcl
-	$(FLOW_STAGE) eco_pads_fast env FLOW_CORNER=fast FLOW_ECO_DB=$(FLOW_OUT)/5_2_route.odb FLOW_ECO_SPEF=$(FLOW_OUT)/5_2_route.spef \
-	  FLOW_ECO_PADS=$(FLOW_OUT)/eco_pads FLOW_ECO_PLAN=$(FLOW_OUT)/eco_plan.tcl $(FLOW_OPENROAD) flow/eco_pads.tcl
-	$(FLOW_STAGE) eco_pads_slow env FLOW_CORNER=slow FLOW_ECO_DB=$(FLOW_OUT)/5_2_route.odb FLOW_ECO_SPEF=$(FLOW_OUT)/5_2_route.spef \
-	  FLOW_ECO_PADS=$(FLOW_OUT)/eco_pads FLOW_ECO_PLAN=$(FLOW_OUT)/eco_plan.tcl $(FLOW_OPENROAD) flow/eco_pads.tcl
-	$(FLOW_STAGE) eco_view $(FLOW_ODB_PYTHON) flow/eco_view.py $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_3_eco_in_view.odb
-	$(FLOW_STAGE) eco env FLOW_ECO_IN=$(FLOW_OUT)/5_3_eco_in_view.odb FLOW_ECO_SPEF=$(FLOW_OUT)/5_2_route.spef \
-	  FLOW_ECO_PLAN=$(FLOW_OUT)/eco_plan.tcl \
-	  FLOW_ECO_OUT=$(FLOW_OUT)/5_3_eco_view.odb $(FLOW_OPENROAD) flow/eco.tcl
-	$(FLOW_STAGE) eco_restore $(FLOW_ODB_PYTHON) flow/route_restore.py $(FLOW_OUT)/5_3_eco_view.odb $(FLOW_OUT)/5_3_eco_grt.odb
-	$(FLOW_STAGE) eco_route env FLOW_ECO_IN=$(FLOW_OUT)/5_3_eco_grt.odb FLOW_ECO_OUT=$@ $(FLOW_OPENROAD) flow/eco_route.tcl
+	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_2_route.odb,eco_1,$@)
 
 # Fill cells, the final database, DEF and extracted wires
-$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/common.tcl flow/settings.tcl FLOW_FORCE
+$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/finish
 	$(FLOW_STAGE) finish env FLOW_PLATFORM=$(FLOW_PLATFORM) $(FLOW_OPENROAD) flow/finish.tcl
 	$(FLOW_STAGE) final_extract env FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_EXTRACT_DB=$@ FLOW_EXTRACT_SPEF=$(FLOW_OUT)/final.spef \
 	  $(FLOW_EXTRACT)
+	$(FLOW_STAGE) check_opens $(FLOW_PYTHON) flow/check_opens.py $(FLOW_OUT)/final.spef
 
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb
 
