@@ -13,6 +13,15 @@ source $::env(FLOW_RC)
 set_wire_rc -clock -layers $clock_layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Propagate the clocks before the wires are estimated
+# estimate_parasitics leaves out the nets of ideal clocks, and with the
+# clocks propagated only afterwards the placement estimate timed the tree
+# without its wires: 2.08 ns against 3.43 ns at p0_codeword[34] after
+# repair (slow corner), and a tree-stage skew of 0.731 ns against 0.632 ns
+# on the same database. The routes' estimate and extracted wires include
+# the clock nets either way.
+set_propagated_clock [all_clocks]
+
 # Take extracted parasitics where they exist, else the routes' or the placement's estimate
 if {[info exists ::env(FLOW_SKEW_SPEF)] && $::env(FLOW_SKEW_SPEF) ne ""} {
   foreach corner {slow fast} {
@@ -26,7 +35,6 @@ if {[info exists ::env(FLOW_SKEW_SPEF)] && $::env(FLOW_SKEW_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics estimated
 }
-set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
 # Collect the sinks: register clock pins and macro clock pins

@@ -20,6 +20,15 @@ source $::env(FLOW_RC)
 set_wire_rc -clock -layers $clock_layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Propagate the clocks before the wires are estimated
+# estimate_parasitics leaves out the nets of ideal clocks, and with the
+# clocks propagated only afterwards the placement estimate timed the tree
+# without its wires: 2.08 ns against 3.43 ns at p0_codeword[34] after
+# repair (slow corner), and a tree-stage skew of 0.731 ns against 0.632 ns
+# on the same database. The routes' estimate and extracted wires include
+# the clock nets either way.
+set_propagated_clock [all_clocks]
+
 # Take extracted parasitics after routing, else the global route's or the placement's estimate
 set parasitics $::env(FLOW_PARASITICS)
 if {$parasitics eq "extracted"} {
@@ -30,7 +39,6 @@ if {$parasitics eq "extracted"} {
 } else {
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 
 # Report setup, hold and design rules
 set name ${stage}_${mode}_${corner}

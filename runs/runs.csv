@@ -26,3 +26,4 @@ final-3a-route,2026-12-21,9ed1210,global route,,,,2783 (2546 on Metal4),,,,tag c
 column-band-route,2026-12-21,uncommitted,global route,,,,not settled,,,,tag column in the middle with cells kept out above and below; 24 rounds in 70 minutes without settling; stopped
 column-east-route,2026-12-21,7a7098e,global route,-0.816,-10.655,-0.035,0,,,,tag column at the east end; 5.89 m; -0.795 before repair and -0.043 after in the routing session; one corner a session on the saved routes -0.816 (T2 register to B2's way select); core skew 0.818 ns
 column-east,2026-12-21,7a7098e,final,-1.318,-209.1,-0.072,0,5 (router),1185000,55.2,sign-off timing group only: setup -1.32 (u_retire to P0; T2 register to B2's way select) and hold -0.07; flow extracted -0.691/-0.212; core skew 0.850 ns; scan MBIST reset pass; drop 10.25/10.10 mV; 5 Metal5 shorts over T2; one Metal2 fill window at 24.89%
+closing-1,2026-12-21,78ff47c,final,-0.453,-6.0,-0.100,0,4 (router),,,one ECO round on column-east's routed database (stages to detailed route from 6704278): ECO session read +0.051/+0.052 on estimates of its new nets; flow extracted -0.453 slow (buf_1 on 0.163 pF to B2's way select) and -0.100 fast hold; core skew 0.980/0.497 ns; 7 wide-rule trunks open; sign-off partial (machine lost)
