@@ -147,7 +147,7 @@ $(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/4_2_stitch.odb flow/cts.tcl $(FLOW_TREE) FLO
 $(FLOW_OUT)/4_3_cts.odb: $(FLOW_OUT)/stamps/cts
 	$(FLOW_STAGE) cts $(FLOW_OPENROAD) flow/cts.tcl
 
-$(FLOW_OUT)/stamps/repair: $(FLOW_OUT)/4_3_cts.odb flow/repair.tcl $(FLOW_TREE) FLOW_FORCE
+$(FLOW_OUT)/stamps/repair: $(FLOW_OUT)/4_3_cts.odb flow/repair.tcl flow/balance.tcl $(FLOW_TREE) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/4_4_repair.odb: $(FLOW_OUT)/stamps/repair
@@ -179,7 +179,7 @@ FLOW_ROUTE_VIEW_LIBS_SLOW := $(addprefix $(FLOW_OUT)/route_view/,$(notdir $(filt
 FLOW_ROUTE_VIEW_LIBS_FAST := $(addprefix $(FLOW_OUT)/route_view/,$(notdir $(filter $(FLOW_SRAM_DIR)/%,$(FLOW_LIBS_FAST))))
 export FLOW_ROUTE_VIEW_LIBS_SLOW FLOW_ROUTE_VIEW_LIBS_FAST
 
-$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/4_5_hold.odb flow/route_view.py flow/route.tcl flow/route_restore.py $(FLOW_TREE) FLOW_FORCE
+$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/4_5_hold.odb flow/route_view.py flow/route.tcl flow/balance.tcl flow/route_restore.py $(FLOW_TREE) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/stamps/route
@@ -189,6 +189,7 @@ $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/stamps/route
 	    > $(FLOW_OUT)/route_view/$$(basename $$lib); \
 	done
 	$(FLOW_STAGE) route_view $(FLOW_ODB_PYTHON) flow/route_view.py
+	$(FLOW_STAGE) balance env FLOW_ROUTE_BALANCE=1 $(FLOW_OPENROAD) flow/route.tcl
 	$(FLOW_STAGE) global_route $(FLOW_OPENROAD) flow/route.tcl
 	$(FLOW_STAGE) route_restore $(FLOW_ODB_PYTHON) flow/route_restore.py
 

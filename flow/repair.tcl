@@ -15,6 +15,15 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Lift the clock-gated branches that the tree builder left early
+source flow/balance.tcl
+if {[balance_clock_tree placement 0]} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
 # Repair setup, which binds at the slow corner
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement

@@ -10,7 +10,10 @@ foreach corner {slow fast} variable {FLOW_ROUTE_VIEW_LIBS_SLOW FLOW_ROUTE_VIEW_L
     read_liberty -corner $corner $lib
   }
 }
-read_db $out/5_0_route_view.odb
+# The first session balances the clock tree on a global route of its own
+# and saves it; the second routes the balanced design and repairs it.
+set balance_session [expr {[info exists ::env(FLOW_ROUTE_BALANCE)] && $::env(FLOW_ROUTE_BALANCE)}]
+read_db $out/[expr {$balance_session ? "5_0_route_view" : "5_0_balance_view"}].odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(FLOW_RC)
@@ -58,7 +61,9 @@ foreach layer $clock_layers {
   lappend ndr_width $layer *$clock_width_factor
   lappend ndr_spacing $layer *$clock_spacing_factor
 }
-create_ndr -name clock_ndr -width $ndr_width -spacing $ndr_spacing
+if {[[ord::get_db_block] findNonDefaultRule clock_ndr] eq "NULL"} {
+  create_ndr -name clock_ndr -width $ndr_width -spacing $ndr_spacing
+}
 set trunks 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -99,6 +104,22 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Balance the core clock tree on the routes, in a session of its own
+# The changed clock nets are timed on placement estimates while the tree is
+# balanced. Repair in the same session stopped with EST-0104 (inconsistent
+# parasitics state) once delay buffers had been taken out, so the balanced
+# design is saved here and routed again from the start in the next session.
+if {$balance_session} {
+  source flow/balance.tcl
+  if {[balance_clock_tree global_routing 1]} {
+    detailed_placement
+    check_placement -verbose
+    global_connect
+  }
+  write_db $out/5_0_balance_view.odb
+  exit
+}
 
 # Repair slew, load and fanout on the routes
 repair_design
