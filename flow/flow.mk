@@ -225,12 +225,25 @@ define FLOW_ECO_ROUND
 	  $(FLOW_OPENROAD) flow/eco_route.tcl
 endef
 
-$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/5_2_route.odb flow/extract.tcl flow/eco_clock.tcl flow/eco_pads.tcl flow/eco_view.py flow/eco.tcl flow/route_restore.py \
-  flow/eco_route.tcl $(FLOW_TREE) FLOW_FORCE
+# Two rounds, each from a fresh extraction of the whole routed database
+# The first round's session times the nets it makes without extraction: in
+# run closing-2 it read +0.051 ns where its extracted result read -0.366 ns
+# of setup and -0.092 ns of hold. A second round (trial eco-2) took that to
+# -0.296 and +0.032 ns.
+FLOW_ECO_FILES := flow/extract.tcl flow/eco_clock.tcl flow/eco_pads.tcl flow/eco_view.py flow/eco.tcl flow/route_restore.py \
+  flow/eco_route.tcl $(FLOW_TREE)
+
+$(FLOW_OUT)/stamps/eco_1: $(FLOW_OUT)/5_2_route.odb $(FLOW_ECO_FILES) FLOW_FORCE
+	$(FLOW_STAMP)
+
+$(FLOW_OUT)/5_3_eco_1.odb: $(FLOW_OUT)/stamps/eco_1
+	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_2_route.odb,eco_1,$@)
+
+$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/5_3_eco_1.odb $(FLOW_ECO_FILES) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/stamps/eco
-	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_2_route.odb,eco_1,$@)
+	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco_1.odb,eco_2,$@)
 
 # Fill cells, the final database, DEF and extracted wires
 $(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
