@@ -28,3 +28,4 @@ column-east-route,2026-12-21,7a7098e,global route,-0.816,-10.655,-0.035,0,,,,tag
 column-east,2026-12-21,7a7098e,final,-1.318,-209.1,-0.072,0,5 (router),1185000,55.2,sign-off timing group only: setup -1.32 (u_retire to P0; T2 register to B2's way select) and hold -0.07; flow extracted -0.691/-0.212; core skew 0.850 ns; scan MBIST reset pass; drop 10.25/10.10 mV; 5 Metal5 shorts over T2; one Metal2 fill window at 24.89%
 closing-1,2026-12-21,78ff47c,final,-0.453,-6.0,-0.100,0,4 (router),,,one ECO round on column-east's routed database (stages to detailed route from 6704278): ECO session read +0.051/+0.052 on estimates of its new nets; flow extracted -0.453 slow (buf_1 on 0.163 pF to B2's way select) and -0.100 fast hold; core skew 0.980/0.497 ns; 7 wide-rule trunks open; sign-off partial (machine lost)
 balance-1-route,2026-12-21,995e085,global route,-0.936,-36.834,-0.095,0,,,,trial from closing-2's stitched database on 6 threads: clock tree balanced after the tree and on a global route of its own; core skew 0.414/0.224 ns on the global routes (closing-2: 0.818/0.421); worst setup at the transmit FIFO's clock gates
+eco-2,2026-12-21,c60565e,final,-0.296,-2.125,0.032,0,4 (router),,,trial: a second ECO round on closing-2's database; hold met at both corners; setup left on T2's row[21] register net that repair cannot buffer (RSZ-0075); core skew 0.918/0.462 ns
