@@ -83,8 +83,40 @@ out, the gates' clock comes 0.2 ns earlier and the enable has that much less
 time. The same paths read -0.110 ns after repair in the routing session; the
 gap between the session and the saved routes (finding F2) is larger here.
 
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   detailed_route: 27,799 markers in the first pass (closing-2: 28,402), 5,131 in the second;
+     0 markers left by the router, 3 antenna rounds with 1 antenna net found in each
+     (5,978 s on 6 threads beside other runs)
+
+The Metal5 shorts over T2 that every routing of ``column-east`` and
+``closing-2`` left did not come back in this routing. The placement round
+T2 differs after the balanced tree's repair; whether a wire-buffer net still
+crosses T2 and T1 was not checked.
+
+On the extracted wires of the routed database, before the ECO:
+
+=========================== ================== ==================
+core skew, slow / fast      trial balance-1    closing-2
+=========================== ================== ==================
+extracted, routed           0.493 / 0.256 ns   —
+extracted, final            —                  0.916 / 0.456 ns
+=========================== ================== ==================
+
+Core skew passes the 0.6 ns limit at both corners on extracted wires, from
+``gen_column[1].u_wide.first[4]`` at 3.282 ns to the transmit FIFO at
+3.775 ns (slow corner). The ECO session read setup -1.710 ns (TNS -246 ns)
+and hold -0.069 ns on those wires before its repair, against -1.318 ns and
+-0.072 ns for ``closing-2``: the transmit FIFO's clock-gate enables are the
+worst paths. Its clock-slew plan found 20 nets with a pin over 0.130 ns at
+the typical corner (worst 0.395 ns), against 17 (0.294 ns).
+
 Not done
 --------
 
-The trial goes on through detailed routing, the ECO and extraction; those
-figures are added here when they are read. No sign-off run was made on it.
+The trial's ECO and final extraction were still running when this record
+was written; no sign-off run was made on it. The one antenna net left after
+three rounds was not traced.
