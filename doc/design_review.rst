@@ -251,7 +251,7 @@ finding is closed.
        band of rows for the transmit port cells beside it. A column in the
        middle drew the logic into a ring whose sides crossed the column
        (F10). The choice is derived in the specification (Floorplan).
-     - Runs ``column-1``, ``final-3a`` (ring round the column) and ``column-east``. Open: ``column-east`` settled global routing with no overflow (5.89 m) and detailed routing with 5 Metal5 shorts over T2; no sign-off run yet.
+     - Runs ``column-1``, ``final-3a`` (ring round the column), ``column-east`` and ``closing-2``. Open: ``closing-2``, from one commit, settles global routing with no overflow (5.89 m) and leaves 4 Metal5 shorts over T2 after the ECO, on two wire-buffer nets that cross T2 and T1 north to south at x 2,020 um; sign-off's figures are in ``runs/closing-2.rst``.
    * - F2
      - serious
      - Timing was repaired on placement estimates only (-0.15 ns), and
@@ -261,7 +261,7 @@ finding is closed.
        (setup, then hold) on the routes' parasitics with incremental global
        routing, in the session of the global route, with the macros'
        routing views timed from run-time copies of their Liberty.
-     - Open: repair on the routes is in the flow; ``column-east`` read -0.043 ns in the routing session but -0.816 ns on the saved routes, and no repair on the routed, extracted database exists yet.
+     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns; the routing session still reads -0.043 ns against -0.816 ns on the saved routes.
    * - F3
      - serious
      - Core skew read 0.556 ns at the tree stage and 1.382 ns slow on the
@@ -272,7 +272,7 @@ finding is closed.
        with the wide rule on them global routing did not settle. Skew is
        measured after the tree, on the global routes and on the extracted
        wires.
-     - Open: core skew 0.731 ns at the tree and 0.818 ns on the global routes of ``column-east`` (slow corner).
+     - Open: ``closing-2`` reads 0.632 ns at the tree (the skew check estimated wires before propagating the clocks and had read 0.731 ns; fixed in commit 2d5bc2b), 0.818 ns on the global routes and 0.916 ns slow, 0.456 ns fast on extracted wires. ``flow/balance.tcl`` (commit 995e085) lifts early subtrees and takes out the builder's delay buffers ahead of late ones; trial ``balance-1`` read 0.483 ns at the tree and 0.414 ns slow, 0.224 ns fast on the global routes. Not yet through detailed routing from one commit.
    * - F4
      - serious
      - Hold -2.93 ns from ``rx_data[6]`` to ``u_link_rx.low_capture[6]``
@@ -293,14 +293,14 @@ finding is closed.
        that sign-off reads (``flow/hold.tcl``). No falling-edge scan head is
        added: the failing head is a P1 register of macro B2, whose 7.3 ns
        clock-to-output would get half a period (F12).
-     - Run ``column-east``. Scan-in hold is met (no scan input among sign-off's hold misses); shift hold still misses by 0.072 ns at the slow corner on core paths from ``p0_codeword`` into the decoder, which follow core skew (F3). Open.
+     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Open.
    * - F6
      - moderate
      - Transmit outputs missed hold by 0.15 ns at the fast corner on the
        extracted wires (12 of 19, ``tx_data[12]`` worst), with +0.03 ns on
        the tree stage's estimate.
      - The transmit DDR cells' rising-edge flops hang on buffers fed from the leaf that clocks the ``tx_clk`` gate, as the falling-edge flops already did, so that both halves share the tree with the forwarded clock; delay cells before the pads are sized at placement to 0.2 ns of hold, the margin that run final-2 lost to the extracted wires.
-     - Run ``column-east``. Open: every ``tx_data`` output meets hold at every corner; ``rx_ready`` misses hold by 0.205 ns at the fast corner and ``tx_data[4]`` setup by 0.144 ns at the slow corner.
+     - Runs ``column-east`` and ``closing-2``. In ``closing-2`` the ECO stage sizes the delay cells before the output pads on the extracted wires (``flow/eco_pads.tcl``), and every output meets setup and hold at every corner in sign-off's output checks. Closed.
    * - F7
      - serious
      - DRC: 173,710 GFil.j, 9 fill windows under 25% on Metal2 to Metal5,
@@ -316,7 +316,7 @@ finding is closed.
        read other port budgets than sign-off.
      - The closing ``make signoff`` runs from one commit in a clean work
        tree, named in ``runs/`` and the README.
-     - Open: no single-commit closing run yet; ``column-east`` is a trial carried through.
+     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again.
    * - F9
      - moderate
      - 4 of 30 and 2 of 20 mutants survived with no record of which.
@@ -345,4 +345,4 @@ finding is closed.
        give the P1 register of a 1024x16 macro half a period after its
        7.3 ns clock-to-output.
      - Hold repair in ``shift`` (F5), written down in the specification.
-     - Run ``column-east``. Scan-in hold is met (no scan input among sign-off's hold misses); shift hold still misses by 0.072 ns at the slow corner on core paths from ``p0_codeword`` into the decoder, which follow core skew (F3). Open.
+     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Open.

@@ -68,12 +68,12 @@ Both closing-2 figures were read with the corrected check (commit 2d5bc2b).
 The flow's timing on the saved routes, one corner a session
 (``make timing-route``):
 
-=============  ==============  ============  ============  ============
-mode           setup, slow     hold, slow    setup, fast   hold, fast
-=============  ==============  ============  ============  ============
-func, mbist    -0.936 (-0.816) +0.125        +2.049        -0.095 (-0.035)
-shift          +0.004          +0.125        +2.108        -0.095
-=============  ==============  ============  ============  ============
+=============  ================  ============  ============  ================
+mode           setup, slow       hold, slow    setup, fast   hold, fast
+=============  ================  ============  ============  ================
+func, mbist    -0.936 (-0.816)   +0.125        +2.049        -0.095 (-0.035)
+shift          +0.004            +0.125        +2.108        -0.095
+=============  ================  ============  ============  ================
 
 Figures in brackets are closing-2's. TNS at the slow corner is -36.8 ns
 against -10.7 ns. The worst paths now end at the transmit FIFO's clock

@@ -67,14 +67,9 @@ tree had no copy of the locked limits beside it.
 =================== ====== =========================================================
 check               result figure
 =================== ====== =========================================================
-design, size,       PASS
-structure, antenna,
-placement, equiv,
-bench, grid,
-crossings, corners,
-rtl, constrained,
-exceptions, sdc,
-gatesim
+others              PASS   design, size, structure, antenna, placement, equiv, bench,
+                           grid, crossings, corners, rtl, constrained, exceptions, sdc,
+                           gatesim
 parasitics          FAIL   7 wide-rule clock trunks open in the extracted wires
 electrical          FAIL   slew: 22 pins at the slow corner, worst T2 ``A_BM`` 0.884 ns
                            against 0.595 ns; capacitance passes
