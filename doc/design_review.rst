@@ -261,7 +261,7 @@ finding is closed.
        (setup, then hold) on the routes' parasitics with incremental global
        routing, in the session of the global route, with the macros'
        routing views timed from run-time copies of their Liberty.
-     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns; the routing session still reads -0.043 ns against -0.816 ns on the saved routes.
+     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes.
    * - F3
      - serious
      - Core skew read 0.556 ns at the tree stage and 1.382 ns slow on the
