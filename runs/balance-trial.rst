@@ -114,9 +114,46 @@ and hold -0.069 ns on those wires before its repair, against -1.318 ns and
 worst paths. Its clock-slew plan found 20 nets with a pin over 0.130 ns at
 the typical corner (worst 0.395 ns), against 17 (0.294 ns).
 
+After the ECO
+-------------
+
+.. image:: balance-1.png
+
+The picture shows the trial's final database after the ECO and fill cells.
+
+One ECO round of commit c60565e (the trial's work tree predates the second
+round), then fill cells and extraction:
+
+.. code-block:: text
+
+   ECO session: setup -1.710 -> +0.053 ns, hold -0.069 -> +0.051 ns (estimates)
+   222 cells added, 158 resized or moved, 824 nets routed again
+   eco_1_route: 3,028 s; 0 markers left by the router; 3 antenna rounds, 1 net left
+     (net7961 into T0's A_BM[63], cumulative ratio 214.4 against 200)
+   check_opens: every net joins all its pins
+
+=========================== ================== ==================
+on the final extraction     trial balance-1    closing-2
+=========================== ================== ==================
+core skew, slow / fast      0.574 / 0.338 ns   0.916 / 0.456 ns
+setup, slow (flow)          -0.296 ns          -0.366 ns
+setup TNS, slow             -10.53 ns          -3.43 ns
+hold, fast (flow)           -0.089 ns          -0.092 ns
+slew / load misses, slow    39 / 29            46 / 25
+router markers              0                  8 (4 Metal5 shorts)
+=========================== ================== ==================
+
+Core skew passes at both corners on the final extraction; the ECO's clock
+buffers took the slow figure from 0.493 to 0.574 ns, close to the limit.
+The worst setup path now runs from the error manager's retire register to
+P0 (-0.296 ns), with the T2 row register paths next (-0.287 ns). Hold at
+the fast corner is still missed by 0.089 ns; a second ECO round met it on
+closing-2's database (``runs/eco-2-trial.rst``).
+
 Not done
 --------
 
-The trial's ECO and final extraction were still running when this record
-was written; no sign-off run was made on it. The one antenna net left after
-three rounds was not traced.
+No sign-off run was made on this trial; its figures are the flow's own
+timing and the project's skew check. The antenna net left into T0 was not
+traced. The trial ran its early stages on 6 threads, so a closing run from
+the current commit will not repeat its databases exactly.

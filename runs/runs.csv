@@ -30,3 +30,4 @@ closing-1,2026-12-21,78ff47c,final,-0.453,-6.0,-0.100,0,4 (router),,,one ECO rou
 balance-1-route,2026-12-21,995e085,global route,-0.936,-36.834,-0.095,0,,,,trial from closing-2's stitched database on 6 threads: clock tree balanced after the tree and on a global route of its own; core skew 0.414/0.224 ns on the global routes (closing-2: 0.818/0.421); worst setup at the transmit FIFO's clock gates
 eco-2,2026-12-21,c60565e,final,-0.296,-2.125,0.032,0,4 (router),,,trial: a second ECO round on closing-2's database; hold met at both corners; setup left on T2's row[21] register net that repair cannot buffer (RSZ-0075); core skew 0.918/0.462 ns
 closing-2,2026-12-21,c60565e,final,-0.366,-3.432,-0.092,0,0 (sign-off drc); 2 routing shorts,1190560,55.3,make signoff from one commit on an empty build folder: one ECO round; SIGNOFF FAIL (slack; routing and LVS on 2 Metal5 shorts over T2; drc only for stale pending rows); output pins met; core skew 0.916/0.456 ns; IR 8.43/8.24 mV; own drop 10.28/10.11 mV; scan MBIST reset pass
+balance-1,2026-12-21,995e085,final,-0.296,-10.528,-0.089,0,0 (router),,,trial: balanced tree through detailed routing and one ECO round on 6 threads; core skew 0.574/0.338 ns on the final extraction (closing-2: 0.916/0.456); no router markers; 1 antenna net into T0; no sign-off run

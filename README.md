@@ -48,7 +48,7 @@ trials, not a closing run.
 | Setup, slow corner | 0 at sign-off | sign-off: -0.366 ns, 29 of 20,851 endpoints, TNS -3.43 ns (column-east before the ECO: -1.318 ns); trial eco-2: -0.296 ns (flow) | closing-2 |
 | Hold, every corner | 0 at sign-off | sign-off: -0.092 ns fast (32 endpoints), -0.003 ns typical (1), met at slow; trial eco-2: +0.032 ns fast (flow) | closing-2 |
 | Link pins against `rx_clk` and `tx_clk` | 0 | every input and output met at every corner (sign-off's output setup and hold pass) | closing-2 |
-| Core skew | at most 0.6 ns | 0.916 ns slow, 0.456 ns fast on extracted wires (0.632 ns at the tree, 0.818 ns on the global routes); trial balance-1: 0.414 ns slow, 0.224 ns fast on the global routes, 0.493 and 0.256 ns extracted after detailed routing | closing-2 |
+| Core skew | at most 0.6 ns | 0.916 ns slow, 0.456 ns fast on extracted wires (0.632 ns at the tree, 0.818 ns on the global routes); trial balance-1: 0.414 ns slow, 0.224 ns fast on the global routes, 0.574 and 0.338 ns on its final extraction after one ECO round | closing-2 |
 | Clock slew | at most 150 ps (typical) | 3 of 9,482 clock pins over, worst 188.7 ps at `u_link_tx.high_half[3]` | closing-2 |
 | Slew and load, every corner | Liberty limits | 26 pins over in slew at the slow corner (T2's `A_BM`, worst 0.888 ns against 0.595 ns), 5 over in load (T2 row registers, worst 410.6 fF against 300 fF) | closing-2 |
 | Read-hit latency, request to response register | at most 8 core cycles | 6 cycles | core bench |
@@ -94,14 +94,14 @@ Open, each in `signoff/pending` with its figure:
 - Core skew 0.916 ns on extracted wires (limit 0.6 ns), from the P0 codeword
   gate's registers (early) to the transmit FIFO's (late), and the hold misses
   that follow it (-0.092 ns fast). The tree balancing of commit 995e085
-  reads 0.414 ns on the global routes and 0.493 ns slow, 0.256 ns fast on
-  extracted wires after detailed routing in trial balance-1; it has not been
-  through a closing run.
+  reads 0.414 ns on the global routes and 0.574 ns slow, 0.338 ns fast on
+  the final extraction in trial balance-1 (setup -0.296 ns, hold -0.089 ns
+  after one ECO round, flow timing); it has not been through a closing run.
 - Clock slew at 3 pins (188.7 ps at the typical corner).
 - Two wire-buffer nets cross T2 and T1 north to south and leave Metal5
   shorts with each other and a VSS strap over T2's lower edge (sign-off
   `routing` and `lvs` fail on them), in every routing of runs column-east
-  and closing-2; trial balance-1's routing left no marker.
+  and closing-2; trial balance-1's routing and ECO left no marker.
 - Release 1.0 waits for a run that gives SIGNOFF PASS.
 
 The 32 falling-edge DDR registers sit 1.3 ns after the other link port
