@@ -269,20 +269,27 @@ when it is given the two runs' drop folders (``drop/`` beside each run's
    python3 flow/drop_map.py --compare FINAL_2/drop FINAL/drop --names final-2 final VDD runs/final-ir-VDD.png
 
 The folders must come from the same check, at the same power factor and
-limit, or the script stops. No closing run exists yet. Run ``column-east``,
-with the tag macros in a column at the east end of the core, is compared
-with ``final-2`` in ``runs/column-east-ir-VDD.png`` and
-``runs/column-east-ir-VSS.png``:
+limit, or the script stops. Run ``column-east``, with the tag macros in a
+column at the east end of the core, is compared with ``final-2`` in
+``runs/column-east-ir-VDD.png`` and ``runs/column-east-ir-VSS.png``. The
+single-commit run ``closing-2`` has the same floorplan, grid and pads as
+``column-east`` and the timing ECO on top; its figures come from the own
+check of ``make signoff`` (maps not drawn side by side with the others):
 
-============================= ================ ================
-Figure at 1.25 times power    ``final-2``      ``column-east``
-============================= ================ ================
-Workload power                141.19 mW        138.62 mW
-VDD, cell pins                10.58 mV         10.25 mV
-VDD, macro pins (estimate)    9.51 mV (T2)     9.04 mV (T2)
-VSS, cell pins                9.85 mV          10.10 mV
-VSS, macro pins (estimate)    8.14 mV (T2)     7.66 mV (T1)
-============================= ================ ================
+============================= ================ ================ ================
+Figure at 1.25 times power    ``final-2``      ``column-east``  ``closing-2``
+============================= ================ ================ ================
+Workload power                141.19 mW        138.62 mW        138.74 mW
+VDD, cell pins                10.58 mV         10.25 mV         10.27 mV
+VDD, macro pins (estimate)    9.51 mV (T2)     9.04 mV (T2)     9.05 mV (T2)
+VSS, cell pins                9.85 mV          10.10 mV         10.11 mV
+VSS, macro pins (estimate)    8.14 mV (T2)     7.66 mV (T1)     7.67 mV (T1)
+============================= ================ ================ ================
+
+In ``closing-2`` 99.6% of the cell pins take the workload's activity
+(194,691 of 195,481), and sign-off's own ``ir`` check, at its own power
+figure with six feed points a net, reads 8.43 mV (0.70%) on VDD and
+8.24 mV (0.69%) on VSS.
 
 The hot spots of ``column-east`` lie in the logic west of the tag column,
 780 to 1,000 um from the nearest pad, and again draw their current mostly

@@ -138,3 +138,6 @@ static drop at 1.25 times   10.28 mV VDD, 10.11 mV VSS at cell pins;        PASS
 the workload's power        9.05 and 7.67 mV at macro pins (estimate)
 core bench (RTL)            read hit 6 cycles, scrub pass 4,096 cycles      PASS
 =========================== =============================================== =======
+
+``make views`` then built all thirteen hand-off views from this run's final
+database (``build/flow/views/manifest.txt``, not committed).
