@@ -55,11 +55,16 @@ NEED_FINAL = @test -f $(FINAL_DB) || { echo "$@: $(FINAL_DB) is missing; run mak
 .PHONY: signoff signoff-run own-checks check-final-targets check-final-skew check-scan check-reset check-drop check-drop-test check-mbist check-mbist-test
 # The flow's own timing and skew reports are made first, and a miss among
 # them stops neither sign-off nor the own checks
+# The own checks run beside the sign-off run, with their output kept in a log
+# that is printed once both have ended.
 signoff: $(FLOW_OUT)/final.gds
 	status=0; \
-	$(MAKE) -k timing-route timing-final || status=1; \
+	$(MAKE) -k -j 6 timing-route timing-final || status=1; \
+	mkdir -p $(FLOW_OUT)/logs; \
+	$(MAKE) -k own-checks > $(FLOW_OUT)/logs/own_checks.out 2>&1 & own=$$!; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	wait $$own || status=1; \
+	cat $(FLOW_OUT)/logs/own_checks.out; \
 	exit $$status
 
 # The full run renews runs/signoff.csv, the record of its main figures, which

@@ -85,7 +85,7 @@ $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/stamps/floorplan_5
 	$(FLOW_STAGE) pdn $(FLOW_OPENROAD) flow/pdn.tcl
 
 # Placement, repair and timing reports per mode
-$(FLOW_OUT)/stamps/place: $(FLOW_OUT)/floorplan.odb flow/place.tcl flow/common.tcl flow/settings.tcl $(FLOW_SDC) FLOW_FORCE
+$(FLOW_OUT)/stamps/place: $(FLOW_OUT)/floorplan.odb flow/place.tcl flow/detour.tcl flow/common.tcl flow/settings.tcl $(FLOW_SDC) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/stamps/place
@@ -147,7 +147,7 @@ $(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/4_2_stitch.odb flow/cts.tcl $(FLOW_TREE) FLO
 $(FLOW_OUT)/4_3_cts.odb: $(FLOW_OUT)/stamps/cts
 	$(FLOW_STAGE) cts $(FLOW_OPENROAD) flow/cts.tcl
 
-$(FLOW_OUT)/stamps/repair: $(FLOW_OUT)/4_3_cts.odb flow/repair.tcl flow/balance.tcl $(FLOW_TREE) FLOW_FORCE
+$(FLOW_OUT)/stamps/repair: $(FLOW_OUT)/4_3_cts.odb flow/repair.tcl flow/balance.tcl flow/detour.tcl $(FLOW_TREE) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/4_4_repair.odb: $(FLOW_OUT)/stamps/repair

@@ -54,6 +54,10 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation $tie_separation $library/$cell/$port
 }
+
+# Buffer the loads that lie across a macro from their drivers (flow/detour.tcl)
+source flow/detour.tcl
+detour_split
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
@@ -94,6 +98,11 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+  detailed_placement
+}
+
+# Buffer again the detours whose buffers the repair took out
+if {[detour_split]} {
   detailed_placement
 }
 check_placement -verbose

@@ -54,6 +54,12 @@ if {[llength $chained]} {
   detailed_placement
 }
 
+# Buffer again the detours whose buffers the repair took out (flow/detour.tcl)
+source flow/detour.tcl
+if {[detour_split]} {
+  detailed_placement
+}
+
 # Repair hold, which binds at the fast corner, with a small margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

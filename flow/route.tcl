@@ -122,17 +122,22 @@ if {$balance_session} {
 }
 
 # Repair slew, load and fanout on the routes
+# The global router follows each repair's changes from the start, with
+# congestion allowed as in the first route: without it, one pin of T1's
+# upper edge, whose gcell has no vertical track, stopped repair_timing's own
+# reroute with GRT-0232 once the detour buffers stood (flow/detour.tcl). The
+# congestion reports that follow show any overflow left.
+global_route -start_incremental -allow_congestion
 repair_design
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
 
 # Repair setup, then hold, on the routes
 # The timer sees the routes' own parasitics here, which run final-2 found
 # 2.9 ns worse than the tree stage's placement estimate.
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
