@@ -359,6 +359,17 @@ met it with the rest of the core at -0.04 ns. A first arrangement, with B2
 and B3 also in the middle column and B1 in the south bank, left 8,016 units
 of global-routing overflow (run ``route-1``).
 
+The placement estimate draws a net straight across the column, so repair on
+it neither buffers nor sizes for the way round. In run ``closing-2`` the T2
+row registers, size-1 scan flops below T2, drove the vote round the
+column's west end with up to 410.6 fF, and the channel's drivers of T2's
+write mask reached its pins with up to 0.888 ns of slew. The placement stage
+therefore moves every load with more than 150 um of detour round a macro
+onto a ``sg13g2_buf_8`` at the corner of the macro's nearer end, on the
+driver's side, just outside its keep-out (``flow/detour.tcl``), and does so
+again after each timing repair. Both nets then lie where their routes go,
+and the estimates and repairs that follow see their true length.
+
 Power grid
 ----------
 

@@ -123,14 +123,17 @@ if {$balance_session} {
 
 # Repair slew, load and fanout on the routes
 # The global router follows each repair's changes from the start, with
-# congestion allowed as in the first route: without it, one pin of T1's
-# upper edge, whose gcell has no vertical track, stopped repair_timing's own
-# reroute with GRT-0232 once the detour buffers stood (flow/detour.tcl). The
-# congestion reports that follow show any overflow left.
+# congestion allowed as in the first route. Each global_route call sets the
+# flag afresh, so the ends of the incremental routes carry it too, for the
+# antenna repair's own reroutes. Without it, pins on T1's upper edge reached
+# from beside T1, whose gcells below the edge have no vertical track, stopped
+# repair_timing's reroute (trial detour-1) and repair_antennas' (run
+# closing-3 at 88d2b55) with GRT-0232. The congestion reports that follow
+# show any overflow left.
 global_route -start_incremental -allow_congestion
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_design.rpt
 
 # Repair setup, then hold, on the routes
 # The timer sees the routes' own parasitics here, which run final-2 found
@@ -139,7 +142,7 @@ global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -148,7 +151,8 @@ report_tns -digits 3
 # Repair antennas with diodes, with margin on the ratio
 # OpenROAD's view of the macros carries no antenna areas, so their inputs
 # are judged again on the kit's masters after detailed routing.
-repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Congestion is allowed in its reroutes, as in the repairs above.
+repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 check_placement -verbose
 global_connect
 check_antennas -report_file $out/antenna_global.rpt
