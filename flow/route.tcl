@@ -122,25 +122,29 @@ if {$balance_session} {
 }
 
 # Repair slew, load and fanout on the routes
-# The global router follows each repair's changes from the start, with
-# congestion allowed as in the first route. Each global_route call sets the
-# flag afresh, so the ends of the incremental routes carry it too, for the
-# antenna repair's own reroutes. Without it, pins on T1's upper edge reached
-# from beside T1, whose gcells below the edge have no vertical track, stopped
-# repair_timing's reroute (trial detour-1) and repair_antennas' (run
-# closing-3 at 88d2b55) with GRT-0232. The congestion reports that follow
-# show any overflow left.
-global_route -start_incremental -allow_congestion
+# Each global_route call sets the router's allow-congestion flag afresh, so
+# every incremental call here carries it, as the first route does; the
+# repairs' and the antenna repair's own reroutes read it. Without it, pins
+# on T1's upper edge reached from repair buffers beside T1, where the gcells
+# below the edge have no vertical track, stopped repair_timing's reroute
+# (trial detour-1) and repair_antennas' (run closing-3 at 88d2b55) with
+# GRT-0232. The congestion reports show any overflow left for the detailed
+# router. The repairs run outside the incremental windows, as before: with
+# the windows opened ahead of them, hold repair set delay cells on paths
+# that setup needs and legalization then moved 23,000 um of cells, and
+# setup read -2.199 ns after repair (run closing-3 at 20dc3bd) against
+# -0.124 ns.
 repair_design
+global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_design.rpt
 
 # Repair setup, then hold, on the routes
 # The timer sees the routes' own parasitics here, which run final-2 found
 # 2.9 ns worse than the tree stage's placement estimate.
-global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
