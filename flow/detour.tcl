@@ -27,6 +27,7 @@
 set detour_threshold 150
 set detour_offset [expr {$macro_halo + 5.0}]
 set detour_buffer sg13g2_buf_8
+set detour_clock_buffer sg13g2_buf_16
 set detour_fanout 32
 
 # Centre of an iterm's shapes in dbu
@@ -56,8 +57,16 @@ proc detour_crossed {boxes a b} {
   return $crossed
 }
 
-proc detour_split {} {
-  global detour_threshold detour_buffer detour_fanout detour_offset
+# type SIGNAL: the signal nets, at placement and after each timing repair;
+# type CLOCK: the built clock trees' nets, before the tree is balanced. The
+# tree builder set T1's clock buffer below T2, 1.1 mm of wire round the
+# column from T1's clock pins on its upper edge: 0.64 ns of slew at the fast
+# corner against the pins' 0.38 ns, and T1 clocked 0.29 ns after T0, which
+# the hold repair of the P0 registers' paths into T1 then had to make up
+# with delay cells that setup needed (run closing-3).
+proc detour_split {{type SIGNAL}} {
+  global detour_threshold detour_buffer detour_clock_buffer detour_fanout detour_offset
+  set buffer [expr {$type eq "CLOCK" ? $detour_clock_buffer : $detour_buffer}]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
@@ -73,7 +82,7 @@ proc detour_split {} {
   # Collect first, since each buffer changes the nets
   set plans {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    if {[$net isSpecial] || [$net getSigType] ne $type || [llength [$net getBTerms]]} {
       continue
     }
     set driver ""
@@ -94,7 +103,10 @@ proc detour_split {} {
     # with the box of the macros it crosses and its loads' mean x
     set groups {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      if {$type eq "SIGNAL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         continue
       }
       set place [detour_xy $iterm]
@@ -160,8 +172,8 @@ proc detour_split {} {
       }
       lappend loads $found
     }
-    set name detour_buffer_$count
-    insert_buffer -buffer_cell $detour_buffer -load_pins $loads \
+    set name [expr {$type eq "CLOCK" ? "detour_clock_$count" : "detour_buffer_$count"}]
+    insert_buffer -buffer_cell $buffer -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
     # Find the buffer from a load, since insert_buffer may append a number
@@ -175,10 +187,13 @@ proc detour_split {} {
       puts "detour: $name was not inserted on $net_name"
       exit 1
     }
+    if {$type eq "CLOCK"} {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+    }
     incr count
     set total [expr {$total + double($detour) / $dbu}]
   }
-  puts [format "detour: %d buffers (%s) at the ends of macros for loads across them, mean detour %.0f um" \
-    $count $detour_buffer [expr {$count ? $total / $count : 0}]]
+  puts [format "detour: %d buffers (%s) at the ends of macros for %s loads across them, mean detour %.0f um" \
+    $count $buffer [string tolower $type] [expr {$count ? $total / $count : 0}]]
   return $count
 }

@@ -15,6 +15,15 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Buffer the clock nets that go round a macro (flow/detour.tcl)
+source flow/detour.tcl
+if {[detour_split CLOCK]} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
 # Lift the clock-gated branches that the tree builder left early
 source flow/balance.tcl
 if {[balance_clock_tree placement 0]} {
@@ -54,8 +63,7 @@ if {[llength $chained]} {
   detailed_placement
 }
 
-# Buffer again the detours whose buffers the repair took out (flow/detour.tcl)
-source flow/detour.tcl
+# Buffer again the detours whose buffers the repair took out
 if {[detour_split]} {
   detailed_placement
 }
