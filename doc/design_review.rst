@@ -251,7 +251,7 @@ finding is closed.
        band of rows for the transmit port cells beside it. A column in the
        middle drew the logic into a ring whose sides crossed the column
        (F10). The choice is derived in the specification (Floorplan).
-     - Runs ``column-1``, ``final-3a`` (ring round the column), ``column-east`` and ``closing-2``. Open: ``closing-2``, from one commit, settles global routing with no overflow (5.89 m) and leaves 4 Metal5 shorts over T2 after the ECO, on two wire-buffer nets that cross T2 and T1 north to south at x 2,020 um; sign-off's figures are in ``runs/closing-2.rst``.
+     - Runs ``column-1``, ``final-3a`` (ring round the column), ``column-east`` and ``closing-2``. Open: ``closing-2``, from one commit, settles global routing with no overflow (5.89 m) and leaves 4 Metal5 shorts over T2 after the ECO, on two wire-buffer nets that cross T2 and T1 north to south at x 2,020 um; sign-off's figures are in ``runs/closing-2.rst``. The nets that go round the column (the T2 row registers to the vote, the channel's drivers of T2's write mask, clock nets across T0 and T1) are buffered at the column's corners from placement on (``flow/detour.tcl``, commits 88d2b55 and 1507cde); run ``closing-3`` and trial ``clock-detour`` took them through global routing (``runs/closing-3.rst``), and run ``closing-4`` from one commit is not finished.
    * - F2
      - serious
      - Timing was repaired on placement estimates only (-0.15 ns), and
@@ -261,7 +261,7 @@ finding is closed.
        (setup, then hold) on the routes' parasitics with incremental global
        routing, in the session of the global route, with the macros'
        routing views timed from run-time copies of their Liberty.
-     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes.
+     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back.
    * - F3
      - serious
      - Core skew read 0.556 ns at the tree stage and 1.382 ns slow on the
@@ -272,7 +272,7 @@ finding is closed.
        with the wide rule on them global routing did not settle. Skew is
        measured after the tree, on the global routes and on the extracted
        wires.
-     - Open: ``closing-2`` reads 0.632 ns at the tree (the skew check estimated wires before propagating the clocks and had read 0.731 ns; fixed in commit 2d5bc2b), 0.818 ns on the global routes and 0.916 ns slow, 0.456 ns fast on extracted wires. ``flow/balance.tcl`` (commit 995e085) lifts early subtrees and takes out the builder's delay buffers ahead of late ones; trial ``balance-1`` read 0.483 ns at the tree and 0.414 ns slow, 0.224 ns fast on the global routes. Not yet through detailed routing from one commit.
+     - Open: ``closing-2`` reads 0.632 ns at the tree (the skew check estimated wires before propagating the clocks and had read 0.731 ns; fixed in commit 2d5bc2b), 0.818 ns on the global routes and 0.916 ns slow, 0.456 ns fast on extracted wires. ``flow/balance.tcl`` (commit 995e085) lifts early subtrees and takes out the builder's delay buffers ahead of late ones; trial ``balance-1`` read 0.483 ns at the tree and 0.414 ns slow, 0.224 ns fast on the global routes. Not yet through detailed routing from one commit. The tree builder set T1's clock buffer below T2, 1.1 mm round the column from T1's clock pins, and leaf buffers north of T0 for registers in the channel; those clock nets are buffered at the column's corners before balancing (commit 1507cde): trial ``clock-detour`` read core_clk sinks from 3.374 to 3.779 ns on the global routes after balancing.
    * - F4
      - serious
      - Hold -2.93 ns from ``rx_data[6]`` to ``u_link_rx.low_capture[6]``

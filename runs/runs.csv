@@ -31,3 +31,8 @@ balance-1-route,2026-12-21,995e085,global route,-0.936,-36.834,-0.095,0,,,,trial
 eco-2,2026-12-21,c60565e,final,-0.296,-2.125,0.032,0,4 (router),,,trial: a second ECO round on closing-2's database; hold met at both corners; setup left on T2's row[21] register net that repair cannot buffer (RSZ-0075); core skew 0.918/0.462 ns
 closing-2,2026-12-21,c60565e,final,-0.366,-3.432,-0.092,0,0 (sign-off drc); 2 routing shorts,1190560,55.3,make signoff from one commit on an empty build folder: one ECO round; SIGNOFF FAIL (slack; routing and LVS on 2 Metal5 shorts over T2; drc only for stale pending rows); output pins met; core skew 0.916/0.456 ns; IR 8.43/8.24 mV; own drop 10.28/10.11 mV; scan MBIST reset pass
 balance-1,2026-12-21,995e085,final,-0.296,-10.528,-0.089,0,0 (router),,,trial: balanced tree through detailed routing and one ECO round on 6 threads; core skew 0.574/0.338 ns on the final extraction (closing-2: 0.916/0.456); no router markers; 1 antenna net into T0; no sign-off run
+detour-1,2026-12-21,4d65fae (work tree),groute,-0.215,-3.362,-0.081,0,,,,trial: flow/detour.tcl's first form (buffers halfway along the tag column) on 12 threads; setup -0.215 ns after repair on the global routes; repair_timing then repair_antennas stopped with GRT-0232 at T1's upper edge; runs/detour-trial.rst
+closing-3,2026-12-21,88d2b55,groute,-0.124,-1.501,-0.079,0,,,,make signoff on an empty build folder on 12 threads: detour buffers at the tag column's corners; stopped at global routing with GRT-0232 in repair_antennas (allow-congestion flag cleared by the incremental route's end)
+closing-3,2026-12-21,20dc3bd,groute,-2.199,-179.264,-0.016,0,,,,kept 88d2b55's synthesis to hold stages (same content): repairs inside incremental windows; hold repair set delay cells on setup paths and legalization moved 23000 um; stopped by hand in detailed routing
+closing-3,2026-12-21,53405d0,groute,-1.053,-37.879,-0.136,0,88 (router pass 9),,,kept 88d2b55's synthesis to hold stages (same content): repairs outside the windows with congestion allowed; 257 hold buffers on the P0 paths into T1 (clocked late from below T2); stopped by hand in detailed routing; runs/closing-3.rst
+clock-detour,2026-12-21,53405d0 (work tree),groute,-0.180,-0.950,0.023,0,,,,trial: clock nets that go round a macro buffered before balancing (commit 1507cde); from closing-3's tree on 4 threads; 109 hold buffers; core_clk sinks 3.374 to 3.779 ns on the global routes

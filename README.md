@@ -40,7 +40,14 @@ are the flow's own timing on extracted wires, one corner a session. Later
 commits change the flow after that run: the clock tree balancing
 (995e085, trial balance-1 in `runs/balance-trial.rst`) and a second ECO
 round (37256b5, trial eco-2 in `runs/eco-2-trial.rst`); their figures are
-trials, not a closing run.
+trials, not a closing run. Since then the flow buffers every net and clock
+net that goes round a macro at the macro's corner (`flow/detour.tcl`,
+commits 88d2b55 and 1507cde). Run closing-3 (`runs/closing-3.rst`) took the
+signal part to global routing and into detailed routing, and stopped; trial
+clock-detour read -0.180 ns after repair on the global routes (closing-2:
+-0.043 ns in the session, closing-3: -1.053 ns). Run closing-4, `make
+signoff` at commit 1507cde from an empty build folder on 12 threads, has
+not finished: none of its figures is in this table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,8 +96,20 @@ Open, each in `signoff/pending` with its figure:
   register, a size-1 scan flop below T2 whose output goes round the tag
   column to the vote above T1 (0.37 pF); repair_timing's buffering of those
   nets fails (RSZ-0075), so no round buffers or upsizes them. The same
-  registers give the 5 load misses; T2's write-mask inputs (`A_BM`) take
-  most of the 26 slew misses, whose drivers were not traced.
+  registers give the 5 load misses; T2's write-mask inputs (`A_BM`), driven
+  from the channel round the column, take most of the 26 slew misses. The
+  placement estimate drew these nets straight across the column; the flow
+  now buffers them at the column's corners (`flow/detour.tcl`), which has
+  been through global routing only (runs closing-3 and trial clock-detour).
+- Hold at the fast corner on the P0 registers' paths into the tag macros:
+  the macros' hold time is 0.454 ns there, and T1 was clocked 0.29 ns after
+  T0 from a clock buffer below T2 (run closing-3), so that hold repair set
+  delay cells on paths that setup needs. The clock nets that go round a
+  macro are now buffered before the tree is balanced (commit 1507cde):
+  hold +0.023 ns and setup -0.180 ns after repair on the global routes in
+  trial clock-detour, against -0.136 and -1.053 ns in closing-3. T1's clock
+  pins still read 0.51 ns of slew at the fast corner there (limit 0.38 ns),
+  before the ECO's clock edits.
 - Core skew 0.916 ns on extracted wires (limit 0.6 ns), from the P0 codeword
   gate's registers (early) to the transmit FIFO's (late), and the hold misses
   that follow it (-0.092 ns fast). The tree balancing of commit 995e085
@@ -102,6 +121,9 @@ Open, each in `signoff/pending` with its figure:
   shorts with each other and a VSS strap over T2's lower edge (sign-off
   `routing` and `lvs` fail on them), in every routing of runs column-east
   and closing-2; trial balance-1's routing and ECO left no marker.
+- Run closing-4 (commit 1507cde) has to go through detailed routing, both
+  ECO rounds and `signoff run`; the sign-off figures above stay closing-2's
+  until it does.
 - Release 1.0 waits for a run that gives SIGNOFF PASS.
 
 The 32 falling-edge DDR registers sit 1.3 ns after the other link port
@@ -130,8 +152,9 @@ lock,design,bench,mutants,coverage` followed by the unit benches (code, link
 side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test and `signoff run --early`.
-From a clean clone it took 14 minutes at commit c60565e, 16 minutes at
-ec7653b, and 19 to 20 minutes at earlier commits with flow runs beside it.
+From a clean clone it took 15 minutes at commit 88d2b55 (beside a flow run),
+14 minutes at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at
+earlier commits with flow runs beside it.
 
 Other targets:
 
@@ -141,7 +164,7 @@ Other targets:
 | `make flow-check` | constraint, macro, supply, pinout and floorplan checks, and `signoff --early` |
 | `make model` | both Murphi models (outside CI) |
 | `make core-bench` | read-hit latency and scrub pass length from the core-level bench |
-| `make signoff` | every stage from a clean checkout to GDS, the timing at global route and on extracted wires, then `signoff run` in full and the own checks (several hours, outside CI) |
+| `make signoff` | every stage from a clean checkout to GDS, the timing at global route and on extracted wires, then `signoff run` in full with the own checks beside it (several hours, outside CI; `FLOW_THREADS` and `SIGNOFF_CORES` set the threads) |
 | `make stitch cts route eco finish gds` | the stages after placement, each on a copy of the one before; `route` balances the core clock tree on a global route of its own, then routes again and repairs; `eco` repairs timing, slew and clock-pin slew on the routed, extracted database in two rounds and routes the changed nets again |
 | `make timing-repair timing-route timing-final` | timing of each mode, one corner a session, with core skew at global route |
 | `make own-checks` | utilization, core skew on extracted wires, scan shift, MBIST and reset on the final netlist, static drop, core bench |
