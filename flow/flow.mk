@@ -147,14 +147,14 @@ $(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/4_2_stitch.odb flow/cts.tcl $(FLOW_TREE) FLO
 $(FLOW_OUT)/4_3_cts.odb: $(FLOW_OUT)/stamps/cts
 	$(FLOW_STAGE) cts $(FLOW_OPENROAD) flow/cts.tcl
 
-$(FLOW_OUT)/stamps/repair: $(FLOW_OUT)/4_3_cts.odb flow/repair.tcl flow/balance.tcl flow/detour.tcl $(FLOW_TREE) FLOW_FORCE
+$(FLOW_OUT)/stamps/repair: $(FLOW_OUT)/4_3_cts.odb flow/repair.tcl flow/balance.tcl flow/detour.tcl flow/hold_pins.tcl $(FLOW_TREE) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/4_4_repair.odb: $(FLOW_OUT)/stamps/repair
 	$(FLOW_STAGE) repair $(FLOW_OPENROAD) flow/repair.tcl
 
 # Hold, one mode and corner a session: shift, then functional, each at slow and fast
-$(FLOW_OUT)/stamps/hold: $(FLOW_OUT)/4_4_repair.odb flow/hold.tcl flow/settings.tcl $(FLOW_SDC) FLOW_FORCE
+$(FLOW_OUT)/stamps/hold: $(FLOW_OUT)/4_4_repair.odb flow/hold.tcl flow/hold_pins.tcl flow/settings.tcl $(FLOW_SDC) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/4_5_hold.odb: $(FLOW_OUT)/stamps/hold
@@ -179,7 +179,7 @@ FLOW_ROUTE_VIEW_LIBS_SLOW := $(addprefix $(FLOW_OUT)/route_view/,$(notdir $(filt
 FLOW_ROUTE_VIEW_LIBS_FAST := $(addprefix $(FLOW_OUT)/route_view/,$(notdir $(filter $(FLOW_SRAM_DIR)/%,$(FLOW_LIBS_FAST))))
 export FLOW_ROUTE_VIEW_LIBS_SLOW FLOW_ROUTE_VIEW_LIBS_FAST
 
-$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/4_5_hold.odb flow/route_view.py flow/route.tcl flow/balance.tcl flow/route_restore.py $(FLOW_TREE) FLOW_FORCE
+$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/4_5_hold.odb flow/route_view.py flow/route.tcl flow/hold_pins.tcl flow/balance.tcl flow/route_restore.py $(FLOW_TREE) FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/stamps/route

@@ -23,6 +23,11 @@ report_worst_slack -min -digits 3
 # Repair hold in this mode
 # The shift mode's tester budgets (no minimum input delay) and the forwarded
 # clock's own corner are seen only here.
+source flow/hold_pins.tcl
+if {[hold_macro_pins]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement

@@ -70,6 +70,11 @@ if {[detour_split]} {
 
 # Repair hold, which binds at the fast corner, with a small margin
 estimate_parasitics -placement
+source flow/hold_pins.tcl
+if {[hold_macro_pins]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

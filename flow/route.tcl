@@ -143,6 +143,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/con
 # The timer sees the routes' own parasitics here, which run final-2 found
 # 2.9 ns worse than the tree stage's placement estimate.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Delay on the macro input pins' own branches first (flow/hold_pins.tcl)
+source flow/hold_pins.tcl
+hold_macro_pins
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental -allow_congestion
 detailed_placement
