@@ -261,7 +261,7 @@ finding is closed.
        (setup, then hold) on the routes' parasitics with incremental global
        routing, in the session of the global route, with the macros'
        routing views timed from run-time copies of their Liberty.
-     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back.
+     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back. The hold repair had set the delay that the tag macros' 0.454 ns input hold needs right after the P0 registers, on branches their setup paths share (``closing-4``: -1.389 ns on extracted wires before the ECO); ``flow/hold_pins.tcl`` (commit 3d4d117) puts it on each macro pin's own branch ahead of every hold repair, and trial ``hold-pins`` read -0.009 ns after repair on the global routes (``runs/closing-4.rst``).
    * - F3
      - serious
      - Core skew read 0.556 ns at the tree stage and 1.382 ns slow on the

@@ -46,8 +46,12 @@ commits 88d2b55 and 1507cde). Run closing-3 (`runs/closing-3.rst`) took the
 signal part to global routing and into detailed routing, and stopped; trial
 clock-detour read -0.180 ns after repair on the global routes (closing-2:
 -0.043 ns in the session, closing-3: -1.053 ns). Run closing-4, `make
-signoff` at commit 1507cde from an empty build folder on 12 threads, has
-not finished: none of its figures is in this table.
+signoff` at commit 1507cde from an empty build folder on 12 threads
+(`runs/closing-4.rst`), had routed with no marker (closing-2: 5) and read
+-1.389 ns on extracted wires before its ECO when this was written; it has
+not reached sign-off, and none of its figures is in this table. Commit
+3d4d117 then puts the macros' input hold delay on each pin's own branch
+(trial hold-pins: -0.009 ns after repair on the global routes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -121,9 +125,16 @@ Open, each in `signoff/pending` with its figure:
   shorts with each other and a VSS strap over T2's lower edge (sign-off
   `routing` and `lvs` fail on them), in every routing of runs column-east
   and closing-2; trial balance-1's routing and ECO left no marker.
-- Run closing-4 (commit 1507cde) has to go through detailed routing, both
-  ECO rounds and `signoff run`; the sign-off figures above stay closing-2's
-  until it does.
+- Setup after detailed routing: -1.389 ns on extracted wires in closing-4
+  before its ECO (closing-2: -1.318 ns), against -0.180 ns on the global
+  routes. Its worst path carries two hold delay cells behind a P0 register
+  that also drives tag macro inputs (0.454 ns of macro hold at the fast
+  corner), now put on the pins' own branches (commit 3d4d117, global
+  routing only), and three size-1 fanout buffers from the placement stage.
+- Run closing-4 (commit 1507cde) has to go through both ECO rounds and
+  `signoff run`; the sign-off figures above stay closing-2's until a
+  closing run gets there. The next closing run should take commit 3d4d117
+  or later.
 - Release 1.0 waits for a run that gives SIGNOFF PASS.
 
 The 32 falling-edge DDR registers sit 1.3 ns after the other link port
@@ -152,7 +163,8 @@ lock,design,bench,mutants,coverage` followed by the unit benches (code, link
 side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test and `signoff run --early`.
-From a clean clone it took 15 minutes at commit 88d2b55 (beside a flow run),
+From a clean clone it took 15 minutes at commits 88d2b55 and 1507cde (beside
+a flow run),
 14 minutes at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at
 earlier commits with flow runs beside it.
 
