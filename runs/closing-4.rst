@@ -4,8 +4,9 @@ Detour buffers on signal and clock nets from one commit: run closing-4
 Run ``closing-4`` is ``make signoff FLOW_THREADS=12 SIGNOFF_CORES=12`` in a
 clean clone of commit 1507cde, started at 20:06 on an empty build folder.
 This record holds what it had done when this record was written: every
-stage through detailed routing, and the first ECO round up to its detailed
-routing. Sign-off has not run on it. Its stages to global routing repeat
+stage through the first ECO round, and the second round's detailed routing
+under way, which the end of the working session then stopped. Sign-off has
+not run on it. Its stages to global routing repeat
 trial ``clock-detour`` (``runs/closing-3.rst``) figure for figure. The
 flow's timing of ``func`` at global routing, core skew at global routing
 and one timing view of the routed, extracted database were read beside the
@@ -37,13 +38,22 @@ Stages
    eco_1: extraction 25 s, clock plan 15 s (2 drivers resized, 4 buffers,
      two of them on detour clock nets to T1 and the transmit half registers),
      session 166 s
+   eco_1_route: 0 markers after the first pass of the changed nets and after
+     one antenna round; 262 nets that tie two pins of one macro and 52
+     wide-rule clock trunks routed afresh
+   eco_2: clock plan at the typical corner: worst clock-pin slew 0.142 ns
+     (limit 0.150 ns), 1 buffer; session 102 s; eco_2_route stopped
 
 On the extracted wires after detailed routing (func, slow corner): setup
 -1.389 ns, TNS -311.0 ns, hold -0.068 ns; 52 pins over in slew (20 of them
 the output pads under their board load) and 22 in load. At the start of the
 ECO session, with both corners: -1.390 ns, hold -0.093 ns; the session's
 own estimate after its repairs, +0.053 ns and +0.050 ns, counts the nets it
-changes without their wires (``runs/eco-2-trial.rst``).
+changes without their wires (``runs/eco-2-trial.rst``). On the extracted wires after the first round, at the start of the second
+round's session with both corners: setup -0.206 ns, TNS -2.10 ns, hold
++0.044 ns (closing-2 after its one round, at sign-off: -0.366 ns, TNS
+-3.43 ns, hold -0.092 ns); the tag macros' input pins still read up to
+0.77 ns of slew (T2's ``A_ADDR[0]``) against 0.595 ns.
 
 Worst path
 ----------

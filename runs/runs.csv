@@ -36,5 +36,5 @@ closing-3,2026-12-21,88d2b55,groute,-0.124,-1.501,-0.079,0,,,,make signoff on an
 closing-3,2026-12-21,20dc3bd,groute,-2.199,-179.264,-0.016,0,,,,kept 88d2b55's synthesis to hold stages (same content): repairs inside incremental windows; hold repair set delay cells on setup paths and legalization moved 23000 um; stopped by hand in detailed routing
 closing-3,2026-12-21,53405d0,groute,-1.053,-37.879,-0.136,0,88 (router pass 9),,,kept 88d2b55's synthesis to hold stages (same content): repairs outside the windows with congestion allowed; 257 hold buffers on the P0 paths into T1 (clocked late from below T2); stopped by hand in detailed routing; runs/closing-3.rst
 clock-detour,2026-12-21,53405d0 (work tree),groute,-0.180,-0.950,0.023,0,,,,trial: clock nets that go round a macro buffered before balancing (commit 1507cde); from closing-3's tree on 4 threads; 109 hold buffers; core_clk sinks 3.374 to 3.779 ns on the global routes
-closing-4,2026-12-21,1507cde,route,-1.389,-310.972,-0.068,0,0 (router),,,make signoff from an empty build folder on 12 threads: detour buffers on signal and clock nets; -0.180 ns after repair on the global routes; extracted after detailed routing before the ECO; not finished when recorded (first ECO round routing); runs/closing-4.rst
+closing-4,2026-12-21,1507cde,eco_1,-0.206,-2.100,0.044,0,0 (router),,,after the first ECO round (extracted; -1.389 ns TNS -311 ns before it); make signoff from an empty build folder on 12 threads: detour buffers on signal and clock nets; -0.180 ns after repair on the global routes; worst clock-pin slew 0.142 ns typical; stopped in the second ECO round routing; no sign-off run; runs/closing-4.rst
 hold-pins,2026-12-21,1507cde (work tree),groute,-0.009,-0.026,0.024,0,,,,trial: hold delay on each macro input pin's own branch (commit 3d4d117); from closing-4's tree on 3 threads; 1385 delay cells at 638 pins; 90 hold buffers at global routing

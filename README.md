@@ -47,9 +47,11 @@ signal part to global routing and into detailed routing, and stopped; trial
 clock-detour read -0.180 ns after repair on the global routes (closing-2:
 -0.043 ns in the session, closing-3: -1.053 ns). Run closing-4, `make
 signoff` at commit 1507cde from an empty build folder on 12 threads
-(`runs/closing-4.rst`), had routed with no marker (closing-2: 5) and read
--1.389 ns on extracted wires before its ECO when this was written; it has
-not reached sign-off, and none of its figures is in this table. Commit
+(`runs/closing-4.rst`), routed with no marker (closing-2: 5) and read
+-1.389 ns on extracted wires before its ECO and -0.206 ns (TNS -2.10 ns,
+hold +0.044 ns, flow timing) after the first round; it was stopped in the
+second round and has not reached sign-off, so none of its figures is in
+this table. Commit
 3d4d117 then puts the macros' input hold delay on each pin's own branch
 (trial hold-pins: -0.009 ns after repair on the global routes).
 
@@ -163,7 +165,7 @@ lock,design,bench,mutants,coverage` followed by the unit benches (code, link
 side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test and `signoff run --early`.
-From a clean clone it took 15 minutes at commits 88d2b55 and 1507cde (beside
+From a clean clone it took 15 to 17 minutes at commits 88d2b55, 1507cde and 3d4d117 (beside
 a flow run),
 14 minutes at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at
 earlier commits with flow runs beside it.
