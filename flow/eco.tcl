@@ -134,6 +134,10 @@ source $::env(FLOW_ECO_PLAN)
 
 # Repair on the routes
 repair_design
+# Slew and load that only the routed wires show (flow/eco_drv.tcl)
+source flow/eco_drv.tcl
+buffer_macro_pin_slews
+buffer_load_violators
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 # Legalize only the new and resized cells
