@@ -38,3 +38,4 @@ closing-3,2026-12-21,53405d0,groute,-1.053,-37.879,-0.136,0,88 (router pass 9),,
 clock-detour,2026-12-21,53405d0 (work tree),groute,-0.180,-0.950,0.023,0,,,,trial: clock nets that go round a macro buffered before balancing (commit 1507cde); from closing-3's tree on 4 threads; 109 hold buffers; core_clk sinks 3.374 to 3.779 ns on the global routes
 closing-4,2026-12-21,1507cde,eco_1,-0.206,-2.100,0.044,0,0 (router),,,after the first ECO round (extracted; -1.389 ns TNS -311 ns before it); make signoff from an empty build folder on 12 threads: detour buffers on signal and clock nets; -0.180 ns after repair on the global routes; worst clock-pin slew 0.142 ns typical; stopped in the second ECO round routing; no sign-off run; runs/closing-4.rst
 hold-pins,2026-12-21,1507cde (work tree),groute,-0.009,-0.026,0.024,0,,,,trial: hold delay on each macro input pin's own branch (commit 3d4d117); from closing-4's tree on 3 threads; 1385 delay cells at 638 pins; 90 hold buffers at global routing
+pin-slew,2026-12-21,56efc3c (pin half),eco_2,-0.113,-0.490,0.049,0,0 (router),,,trial: buf_4 beside 59 macro input pins over 90% of their slew limit after repair_design (flow/eco_drv.tcl); second ECO round from closing-4 after its first on 3 threads; no macro pin over its slew limit on the extracted wires (11 before); hold +0.186 slow; runs/pin-slew-trial.rst
