@@ -204,7 +204,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detailed_route
 # then in detail on the kit's masters
 FLOW_EXTRACT = $(FLOW_OPENROAD) flow/extract.tcl
 .PHONY: eco
-eco: $(FLOW_OUT)/5_3_eco.odb
+eco: $(FLOW_OUT)/5_3_eco_3.odb
 
 # One round: $(1) the routed database in, $(2) the round's name, $(3) the database out
 define FLOW_ECO_ROUND
@@ -225,7 +225,7 @@ define FLOW_ECO_ROUND
 	  $(FLOW_OPENROAD) flow/eco_route.tcl
 endef
 
-# Two rounds, each from a fresh extraction of the whole routed database
+# Rounds, each from a fresh extraction of the whole routed database
 # The first round's session times the nets it makes without extraction: in
 # run closing-2 it read +0.051 ns where its extracted result read -0.366 ns
 # of setup and -0.092 ns of hold. A second round (trial eco-2) took that to
@@ -245,8 +245,23 @@ $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/5_3_eco_1.odb $(FLOW_ECO_FILES) FLOW_FORCE
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/stamps/eco
 	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco_1.odb,eco_2,$@)
 
+# A third round, from the second round's database (5_3_eco.odb, whose name
+# it kept from when the stage had one round)
+# Run closing-5 read +0.024 ns in its second round's session and -0.121 ns
+# on that round's extracted wires, 4 endpoints in the lane 0 decoder behind
+# size-1 fanout buffers of the placement stage; its first round had read
+# +0.052 ns in the session and -0.042 ns extracted. Each round routes the
+# changed nets and the wide-rule clock trunks again, so its session cannot
+# see all that its routing changes; the next round starts from the
+# extraction.
+$(FLOW_OUT)/stamps/eco_3: $(FLOW_OUT)/5_3_eco.odb $(FLOW_ECO_FILES) FLOW_FORCE
+	$(FLOW_STAMP)
+
+$(FLOW_OUT)/5_3_eco_3.odb: $(FLOW_OUT)/stamps/eco_3
+	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco.odb,eco_3,$@)
+
 # Fill cells, the final database, DEF and extracted wires
-$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
+$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco_3.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/finish
