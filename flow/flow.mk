@@ -204,7 +204,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detailed_route
 # then in detail on the kit's masters
 FLOW_EXTRACT = $(FLOW_OPENROAD) flow/extract.tcl
 .PHONY: eco
-eco: $(FLOW_OUT)/5_3_eco_3.odb
+eco: $(FLOW_OUT)/5_3_eco_4.odb
 
 # One round: $(1) the routed database in, $(2) the round's name, $(3) the database out
 define FLOW_ECO_ROUND
@@ -260,8 +260,18 @@ $(FLOW_OUT)/stamps/eco_3: $(FLOW_OUT)/5_3_eco.odb $(FLOW_ECO_FILES) FLOW_FORCE
 $(FLOW_OUT)/5_3_eco_3.odb: $(FLOW_OUT)/stamps/eco_3
 	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco.odb,eco_3,$@)
 
+# A fourth round
+# Run closing-6's third round took the second round's -0.121 ns to -0.000 ns
+# (TNS -0.001 ns) on its extracted wires, at the response pointer's
+# registers, where its session had read +0.042 ns.
+$(FLOW_OUT)/stamps/eco_4: $(FLOW_OUT)/5_3_eco_3.odb $(FLOW_ECO_FILES) FLOW_FORCE
+	$(FLOW_STAMP)
+
+$(FLOW_OUT)/5_3_eco_4.odb: $(FLOW_OUT)/stamps/eco_4
+	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco_3.odb,eco_4,$@)
+
 # Fill cells, the final database, DEF and extracted wires
-$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco_3.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
+$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco_4.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/finish
