@@ -370,6 +370,17 @@ driver's side, just outside its keep-out (``flow/detour.tcl``), and does so
 again after each timing repair. Both nets then lie where their routes go,
 and the estimates and repairs that follow see their true length.
 
+The strip west of the column and the channel between T0 and T1 carry the
+most wire of the core, and the global router takes some nets into them the
+long way round: in run ``closing-4`` two nets from detour buffers at the
+column's west corners were routed 1.8 mm round its east end, where the way
+round its west end is about 0.77 mm, and reached T1's and T2's pins with up
+to 0.86 ns of slew. Repair buffers by the estimate, which is the short way,
+so the timing ECO puts a ``sg13g2_buf_4`` beside each macro input pin that
+the extracted wires leave over 90% of its slew limit, and behind each cell
+over its load limit (``flow/eco_drv.tcl``). From run ``closing-5`` on, no
+pin is over its slew or load limit at sign-off.
+
 Power grid
 ----------
 
