@@ -274,22 +274,39 @@ column at the east end of the core, is compared with ``final-2`` in
 ``runs/column-east-ir-VDD.png`` and ``runs/column-east-ir-VSS.png``. The
 single-commit run ``closing-2`` has the same floorplan, grid and pads as
 ``column-east`` and the timing ECO on top; its figures come from the own
-check of ``make signoff`` (maps not drawn side by side with the others):
+check of ``make signoff``. Run ``closing-7``, the last closing run, has the
+same floorplan, grid and pads again, with the detour buffers, the macro pins'
+hold delay cells and four ECO rounds; its maps are drawn beside
+``closing-2``'s on one scale in ``runs/closing-7-ir-VDD.png`` and
+``runs/closing-7-ir-VSS.png``:
 
-============================= ================ ================ ================
-Figure at 1.25 times power    ``final-2``      ``column-east``  ``closing-2``
-============================= ================ ================ ================
-Workload power                141.19 mW        138.62 mW        138.74 mW
-VDD, cell pins                10.58 mV         10.25 mV         10.27 mV
-VDD, macro pins (estimate)    9.51 mV (T2)     9.04 mV (T2)     9.05 mV (T2)
-VSS, cell pins                9.85 mV          10.10 mV         10.11 mV
-VSS, macro pins (estimate)    8.14 mV (T2)     7.66 mV (T1)     7.67 mV (T1)
-============================= ================ ================ ================
+========================== ============ =============== ============= =============
+Figure at 1.25 times power ``final-2``  ``column-east`` ``closing-2`` ``closing-7``
+========================== ============ =============== ============= =============
+Workload power             141.19 mW    138.62 mW       138.74 mW     139.09 mW
+VDD, cell pins             10.58 mV     10.25 mV        10.27 mV      10.26 mV
+VDD, macro pins (estimate) 9.51 mV (T2) 9.04 mV (T2)    9.05 mV (T2)  9.04 mV (T2)
+VSS, cell pins             9.85 mV      10.10 mV        10.11 mV      10.14 mV
+VSS, macro pins (estimate) 8.14 mV (T2) 7.66 mV (T1)    7.67 mV (T1)  7.68 mV (T1)
+========================== ============ =============== ============= =============
 
 In ``closing-2`` 99.6% of the cell pins take the workload's activity
 (194,691 of 195,481), and sign-off's own ``ir`` check, at its own power
 figure with six feed points a net, reads 8.43 mV (0.70%) on VDD and
-8.24 mV (0.69%) on VSS.
+8.24 mV (0.69%) on VSS. In ``closing-7`` 99.6% take it (197,719 of
+198,510), and sign-off's ``ir`` reads 8.41 mV (0.70%) on VDD and 8.27 mV
+(0.69%) on VSS.
+
+``closing-7``'s hot spots lie where ``closing-2``'s do, in the logic west
+of the tag column, 720 to 1,120 um from the nearest pad, and draw their
+current mostly in clock buffers and flip-flops (49 to 60% clock buffers and
+30 to 43% flip-flops within 100 um): on VDD the lookup's P1 stage and the
+pending-miss entries (10.26 mV), the scrubber's walk and the P0 stage, and
+the lookup's clock buffer by T1; on VSS the pending-miss entries
+(10.14 mV), the scrubber, the transmit FIFO's write pointer and the lookup's
+P5 stage. No hot spot names the ECO's pin buffers or the macro pins' hold
+delay cells among its cells, and the worst figures moved by 0.03 mV at most
+from ``closing-2``.
 
 The hot spots of ``column-east`` lie in the logic west of the tag column,
 780 to 1,000 um from the nearest pad, and again draw their current mostly
