@@ -20,7 +20,7 @@ main_tables = {"TV2": "topvia2", "TM1": "topmetal1", "TM2": "topmetal2", "NW": "
                "AFil": "activfiller", "GFil": "gatpolyfiller", "Act": "activ", "Gat": "gatpoly", "M1": "metal1"}
 main_tables.update({f"M{number}": "metaln" for number in range(2, 6)})
 main_tables.update({f"M{number}Fil": "metalnfiller" for number in range(1, 6)})
-maximal_rules = ("GFil.j", "Slt.c", "AFil.a", "AFil.b", "GFil.a", "GFil.b", "GFil.c") \
+maximal_rules = ("GFil.j", "Slt.c", "AFil.a", "AFil.b", "GFil.a", "GFil.b", "GFil.c", "pSD.b") \
     + tuple(f"M{number}Fil.{rule}" for number in range(1, 6) for rule in ("a1", "b", "d"))
 
 parser = argparse.ArgumentParser(description="Cut windows out of a layout and run the kit's rules on them")

@@ -40,15 +40,22 @@ dict for {y fillers} $rows {
 }
 puts "finish: $removed fill cells taken out of stretches of $fill_gap_min um or more"
 
-# Put a fill cell back where the wells of facing rows would end too close
-# An N row and the FS row above it share one NWell strip, and each cell's well
-# reaches 0.24 um past its sides. Where cells in one row stop 0.48 to 1.10 um
-# before cells in the other resume, the two wells face each other 0 to 0.62 um
-# apart (NW.b, as at 2512.80, 1372.14 in run final-2). A 0.96 um fill cell
-# put back at the end of the open stretch makes the wells overlap.
+# Put a fill cell back where the wells or selects of facing rows would end too close
+# An R0 row and the MX row above it share one NWell strip, and each cell's
+# well reaches 0.24 um past its sides. Where cells in one row stop 0.48 to
+# 1.10 um before cells in the other resume, the two wells face each other 0
+# to 0.62 um apart (NW.b, as at 2512.80, 1372.14 in run final-2). A 0.96 um
+# fill cell put back at the end of the open stretch makes the wells overlap.
+# An MX row and the R0 row above it share the strip along their ground rail,
+# where each cell's pSD reaches 0.07 to 0.24 um past its sides. Where cells
+# in one row stop one site (0.48 um) before cells in the other resume, the
+# two pSD regions can face each other less than 0.31 um apart (pSD.b, as at
+# 1016.32, 740.88 in runs closing-5 and closing-7: a buf_8 reaching 0.24 um
+# and a scan flop 0.07 um, 0.17 um apart). A 0.48 um fill cell put back at
+# the end of the open stretch, whose pSD reaches 0.07 um past its sides,
+# joins them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set filler [[ord::get_db] findMaster sg13g2_fill_2]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set orients {}
 set segments {}
@@ -79,34 +86,49 @@ proc open_stretches {spans row_end} {
   }
   return $stretches
 }
+# One pass for each shared strip: the lower row's orientation, the fill
+# cell, the gaps (um, both ends open) that get one, and the layer's name
 set restored 0
-dict for {y orient} $orients {
-  set above [expr {$y + $row_height}]
-  if {$orient ne "R0" || ![dict exists $orients $above] || ![dict exists $cells $y] || ![dict exists $cells $above]} {
-    continue
-  }
-  set lower [open_stretches [dict get $cells $y] [tcl::mathfunc::max {*}[lmap segment [dict get $segments $y] {lindex $segment 1}]]]
-  set upper [open_stretches [dict get $cells $above] [tcl::mathfunc::max {*}[lmap segment [dict get $segments $above] {lindex $segment 1}]]]
-  foreach {stretches others row_y row_orient} [list $lower $upper $y R0 $upper $lower $above MX] {
-    foreach stretch $stretches {
-      lassign $stretch stop resume
-      foreach other $others {
-        set gap [expr {[lindex $other 1] - $stop}]
-        set fits 0
-        foreach segment [dict get $segments $row_y] {
-          if {[lindex $segment 0] <= $stop && $stop + [$filler getWidth] <= min($resume, [lindex $segment 1])} {
-            set fits 1
-          }
+set filled {}
+foreach {lower_orient filler_name gap_min gap_max layer} {
+  R0 sg13g2_fill_2 0.48 1.10 well
+  MX sg13g2_fill_1 0.00 0.79 pSD
+} {
+  set filler [[ord::get_db] findMaster $filler_name]
+  set upper_orient [expr {$lower_orient eq "R0" ? "MX" : "R0"}]
+  dict for {y orient} $orients {
+    set above [expr {$y + $row_height}]
+    if {$orient ne $lower_orient || ![dict exists $orients $above] || ![dict exists $cells $y] || ![dict exists $cells $above]} {
+      continue
+    }
+    set lower [open_stretches [dict get $cells $y] [tcl::mathfunc::max {*}[lmap segment [dict get $segments $y] {lindex $segment 1}]]]
+    set upper [open_stretches [dict get $cells $above] [tcl::mathfunc::max {*}[lmap segment [dict get $segments $above] {lindex $segment 1}]]]
+    foreach {stretches others row_y row_orient} [list $lower $upper $y $lower_orient $upper $lower $above $upper_orient] {
+      foreach stretch $stretches {
+        lassign $stretch stop resume
+        # One fill cell at most at the end of a stretch, for either strip
+        if {[dict exists $filled "$row_y $stop"]} {
+          continue
         }
-        if {$gap > 0.48 * $dbu && $gap < 1.10 * $dbu && $fits} {
-          set inst [odb::dbInst_create $block $filler "FILLER_NWELL_$restored"]
-          $inst setOrient $row_orient
-          $inst setLocation $stop $row_y
-          $inst setPlacementStatus PLACED
-          puts [format "finish: fill cell put back at (%.2f, %.2f) for the well of the facing row" \
-            [expr {$stop / double($dbu)}] [expr {$row_y / double($dbu)}]]
-          incr restored
-          break
+        foreach other $others {
+          set gap [expr {[lindex $other 1] - $stop}]
+          set fits 0
+          foreach segment [dict get $segments $row_y] {
+            if {[lindex $segment 0] <= $stop && $stop + [$filler getWidth] <= min($resume, [lindex $segment 1])} {
+              set fits 1
+            }
+          }
+          if {$gap > $gap_min * $dbu && $gap < $gap_max * $dbu && $fits} {
+            set inst [odb::dbInst_create $block $filler "FILLER_FACING_$restored"]
+            $inst setOrient $row_orient
+            $inst setLocation $stop $row_y
+            $inst setPlacementStatus PLACED
+            puts [format "finish: fill cell put back at (%.2f, %.2f) for the %s of the facing row" \
+              [expr {$stop / double($dbu)}] [expr {$row_y / double($dbu)}] $layer]
+            dict set filled "$row_y $stop" 1
+            incr restored
+            break
+          }
         }
       }
     }
