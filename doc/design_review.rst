@@ -251,7 +251,7 @@ finding is closed.
        band of rows for the transmit port cells beside it. A column in the
        middle drew the logic into a ring whose sides crossed the column
        (F10). The choice is derived in the specification (Floorplan).
-     - Runs ``column-1``, ``final-3a`` (ring round the column), ``column-east`` and ``closing-2``. Open: ``closing-2``, from one commit, settles global routing with no overflow (5.89 m) and leaves 4 Metal5 shorts over T2 after the ECO, on two wire-buffer nets that cross T2 and T1 north to south at x 2,020 um; sign-off's figures are in ``runs/closing-2.rst``. The nets that go round the column (the T2 row registers to the vote, the channel's drivers of T2's write mask, clock nets across T0 and T1) are buffered at the column's corners from placement on (``flow/detour.tcl``, commits 88d2b55 and 1507cde); run ``closing-3`` and trial ``clock-detour`` took them through global routing (``runs/closing-3.rst``), and run ``closing-4`` from one commit is not finished.
+     - Runs ``column-1``, ``final-3a`` (ring round the column), ``column-east`` and ``closing-2``. Open: ``closing-2``, from one commit, settles global routing with no overflow (5.89 m) and leaves 4 Metal5 shorts over T2 after the ECO, on two wire-buffer nets that cross T2 and T1 north to south at x 2,020 um; sign-off's figures are in ``runs/closing-2.rst``. The nets that go round the column (the T2 row registers to the vote, the channel's drivers of T2's write mask, clock nets across T0 and T1) are buffered at the column's corners from placement on (``flow/detour.tcl``, commits 88d2b55 and 1507cde); run ``closing-3`` and trial ``clock-detour`` took them through global routing (``runs/closing-3.rst``), and run ``closing-4`` from one commit is not finished. Runs ``closing-5`` to ``closing-7`` (``runs/closing-5.rst``, ``runs/closing-7.rst``): global routing with no overflow (6.18 m), 0 markers after detailed routing and after each ECO round, and sign-off's ``routing`` and ``lvs`` find no short in ``closing-5``; no load or slew miss at any pin. Closed by ``closing-5``; the timing that the column's detours leave is under F2.
    * - F2
      - serious
      - Timing was repaired on placement estimates only (-0.15 ns), and
@@ -261,7 +261,7 @@ finding is closed.
        (setup, then hold) on the routes' parasitics with incremental global
        routing, in the session of the global route, with the macros'
        routing views timed from run-time copies of their Liberty.
-     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back. The hold repair had set the delay that the tag macros' 0.454 ns input hold needs right after the P0 registers, on branches their setup paths share (``closing-4``: -1.389 ns on extracted wires before the ECO); ``flow/hold_pins.tcl`` (commit 3d4d117) puts it on each macro pin's own branch ahead of every hold repair, and trial ``hold-pins`` read -0.009 ns after repair on the global routes (``runs/closing-4.rst``).
+     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back. The hold repair had set the delay that the tag macros' 0.454 ns input hold needs right after the P0 registers, on branches their setup paths share (``closing-4``: -1.389 ns on extracted wires before the ECO); ``flow/hold_pins.tcl`` (commit 3d4d117) puts it on each macro pin's own branch ahead of every hold repair, and trial ``hold-pins`` read -0.009 ns after repair on the global routes (``runs/closing-4.rst``). Run ``closing-5`` read -0.009 ns after repair on the global routes and -1.296 ns on the extracted wires before the ECO; ``flow/eco_drv.tcl`` (commit 56efc3c) buffers the macro input pins that the routed wires leave slow, which repair_design's estimate does not see (trial ``pin-slew``, ``runs/pin-slew-trial.rst``). Sign-off of ``closing-5`` after two ECO rounds: hold met at every corner, no slew or load miss, setup -0.121 ns on 4 endpoints. Third and fourth rounds (``closing-6``, ``closing-7``): -0.000 ns, then -0.013 ns on 1 endpoint (flow timing), each round's session ending near its 0.05 ns margin and its routing taking 0.04 to 0.15 ns off elsewhere. Open: setup, with size-1 fanout buffers of the placement stage's repair on every worst path since ``closing-4``.
    * - F3
      - serious
      - Core skew read 0.556 ns at the tree stage and 1.382 ns slow on the
@@ -272,7 +272,7 @@ finding is closed.
        with the wide rule on them global routing did not settle. Skew is
        measured after the tree, on the global routes and on the extracted
        wires.
-     - Open: ``closing-2`` reads 0.632 ns at the tree (the skew check estimated wires before propagating the clocks and had read 0.731 ns; fixed in commit 2d5bc2b), 0.818 ns on the global routes and 0.916 ns slow, 0.456 ns fast on extracted wires. ``flow/balance.tcl`` (commit 995e085) lifts early subtrees and takes out the builder's delay buffers ahead of late ones; trial ``balance-1`` read 0.483 ns at the tree and 0.414 ns slow, 0.224 ns fast on the global routes. Not yet through detailed routing from one commit. The tree builder set T1's clock buffer below T2, 1.1 mm round the column from T1's clock pins, and leaf buffers north of T0 for registers in the channel; those clock nets are buffered at the column's corners before balancing (commit 1507cde): trial ``clock-detour`` read core_clk sinks from 3.374 to 3.779 ns on the global routes after balancing.
+     - Open: ``closing-2`` reads 0.632 ns at the tree (the skew check estimated wires before propagating the clocks and had read 0.731 ns; fixed in commit 2d5bc2b), 0.818 ns on the global routes and 0.916 ns slow, 0.456 ns fast on extracted wires. ``flow/balance.tcl`` (commit 995e085) lifts early subtrees and takes out the builder's delay buffers ahead of late ones; trial ``balance-1`` read 0.483 ns at the tree and 0.414 ns slow, 0.224 ns fast on the global routes. Not yet through detailed routing from one commit. The tree builder set T1's clock buffer below T2, 1.1 mm round the column from T1's clock pins, and leaf buffers north of T0 for registers in the channel; those clock nets are buffered at the column's corners before balancing (commit 1507cde): trial ``clock-detour`` read core_clk sinks from 3.374 to 3.779 ns on the global routes after balancing. Run ``closing-5``, from one commit through detailed routing: core skew 0.373 ns slow and 0.343 ns fast on the global routes, 0.591 ns slow and 0.316 ns fast on the extracted wires after the ECO (limit 0.6 ns); sign-off's ``clocks`` check finds no clock pin over 150 ps. Closed by ``closing-5``, with 9 ps to spare at the slow corner; run ``closing-7`` after four rounds: 0.592 ns slow and 0.317 ns fast, and sign-off's ``clocks`` check passes.
    * - F4
      - serious
      - Hold -2.93 ns from ``rx_data[6]`` to ``u_link_rx.low_capture[6]``
@@ -293,7 +293,7 @@ finding is closed.
        that sign-off reads (``flow/hold.tcl``). No falling-edge scan head is
        added: the failing head is a P1 register of macro B2, whose 7.3 ns
        clock-to-output would get half a period (F12).
-     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Open.
+     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Run ``closing-5``: sign-off finds no hold miss in any mode at any corner. Closed.
    * - F6
      - moderate
      - Transmit outputs missed hold by 0.15 ns at the fast corner on the
@@ -316,7 +316,7 @@ finding is closed.
        read other port budgets than sign-off.
      - The closing ``make signoff`` runs from one commit in a clean work
        tree, named in ``runs/`` and the README.
-     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again.
+     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again. Runs ``closing-5`` to ``closing-7`` moved the checkout at stage boundaries (0ec4d44, 56efc3c, 01f8da3, e22c178), each move changing only files that no earlier stage reads, and make, which stamps each stage by its inputs' content, redid none of the earlier stages; the records say so. A ``make signoff`` of e22c178 from an empty build folder has not been run.
    * - F9
      - moderate
      - 4 of 30 and 2 of 20 mutants survived with no record of which.
@@ -345,4 +345,4 @@ finding is closed.
        give the P1 register of a 1024x16 macro half a period after its
        7.3 ns clock-to-output.
      - Hold repair in ``shift`` (F5), written down in the specification.
-     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Open.
+     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Run ``closing-5``: sign-off finds no hold miss in any mode at any corner. Closed.

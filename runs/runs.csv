@@ -39,3 +39,7 @@ clock-detour,2026-12-21,53405d0 (work tree),groute,-0.180,-0.950,0.023,0,,,,tria
 closing-4,2026-12-21,1507cde,eco_1,-0.206,-2.100,0.044,0,0 (router),,,after the first ECO round (extracted; -1.389 ns TNS -311 ns before it); make signoff from an empty build folder on 12 threads: detour buffers on signal and clock nets; -0.180 ns after repair on the global routes; worst clock-pin slew 0.142 ns typical; stopped in the second ECO round routing; no sign-off run; runs/closing-4.rst
 hold-pins,2026-12-21,1507cde (work tree),groute,-0.009,-0.026,0.024,0,,,,trial: hold delay on each macro input pin's own branch (commit 3d4d117); from closing-4's tree on 3 threads; 1385 delay cells at 638 pins; 90 hold buffers at global routing
 pin-slew,2026-12-21,56efc3c (pin half),eco_2,-0.113,-0.490,0.049,0,0 (router),,,trial: buf_4 beside 59 macro input pins over 90% of their slew limit after repair_design (flow/eco_drv.tcl); second ECO round from closing-4 after its first on 3 threads; no macro pin over its slew limit on the extracted wires (11 before); hold +0.186 slow; runs/pin-slew-trial.rst
+closing-5,2026-12-21,0ec4d44 then 56efc3c,final,-0.121,-0.213,0.046,0,1 (pSD.b),1218800,55.9,make signoff on 12 threads from an empty build folder; checkout moved to 56efc3c after detailed routing (ECO files only); two ECO rounds with pin buffers (flow/eco_drv.tcl); sign-off FAIL: setup -0.12073 ns on 4 endpoints and one pSD.b marker; hold slew load clock slew routing and LVS clean; skew 0.591/0.316 ns; runs/closing-5.rst
+closing-6,2026-12-22,01f8da3,final,-0.000,-0.001,0.051,0,0 (router),,55.9,third ECO round on closing-5's build folder (no earlier stage redone); flow timing only; sign-off stopped at its start; runs/closing-7.rst
+eco-5,2026-12-22,e22c178 (by hand),eco_5,-0.001,-0.001,0.051,0,2008 (router),,,trial: fifth ECO round on closing-7's database on 4 threads; pin swaps on 22 nets only; routing left 2008 markers after a net lost pin access; not in the flow; runs/closing-7.rst
+closing-7,2026-12-22,e22c178,final,-0.013,-0.013,0.051,0,1 (pSD.b),1219270,55.9,fourth ECO round on closing-6's build folder (no earlier stage redone); make signoff on 12 threads; SIGNOFF FAIL: 27 passed; failed: slack (setup -0.013344 ns at 1 endpoint) and drc (one pSD.b marker); skew 0.592/0.317 ns; drop 10.26/10.14 mV; runs/closing-7.rst
