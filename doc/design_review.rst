@@ -309,7 +309,7 @@ finding is closed.
        the end cap and drops any box that fails it; ``flow/pad_joints.tcl``
        splits joints into fingers of 30 um at most and keeps its TopVia2
        cuts 1.06 um clear of the grid's own. ``flow/fill.py`` fills each 400 um tile to its own density first and fills Metal5 over the macros, whose abstracts name no Metal5, and ``flow/finish.tcl`` puts a fill cell back where two facing wells would end 0.48 um apart. ``make drc-test`` runs the kit's deck on drawn cases, four of which must fail.
-     - Clips of run ``final-2`` (0 markers of each class after the fix, 0 of 9 windows on the worst window), then run ``closing-2``: sign-off's full-die DRC of its GDS with seal ring and fill finds no marker of any rule (846 inside the kit's I/O cells not counted, F11), and metal density passes every window. Closed.
+     - Clips of run ``final-2`` (0 markers of each class after the fix, 0 of 9 windows on the worst window), then run ``closing-2``: sign-off's full-die DRC of its GDS with seal ring and fill finds no marker of any rule (846 inside the kit's I/O cells not counted, F11), and metal density passes every window. Runs ``closing-5`` and ``closing-7``: one pSD.b marker at (1016.32, 740.88), where a scan flop and a buf_8 on facing rows end one site apart beside open stretches whose fill cells the finish stage takes out; ``flow/finish.tcl`` puts a fill cell back there from commit ccef0d8 (0 markers on a clip of closing-7's cell layout), not yet through a full-die DRC. Open for that marker.
    * - F8
      - serious
      - Run final-2's work tree moved forward while it ran, so hold repair
