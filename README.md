@@ -85,7 +85,7 @@ final-2, the static drop record with the macros' supply pins
 (`doc/ir.rst`), MBIST on the final netlist with a stuck cell that must
 fail, the hand-off views (`make views`, built on run closing-7's database), the
 pinout, the integration notes, every surviving mutant listed, and CI in 14
-to 17 minutes from a clean clone.
+to 17 minutes from a clean clone (13 minutes at 484b455).
 
 Open:
 
@@ -150,7 +150,7 @@ lock,design,bench,mutants,coverage` followed by the unit benches (code, link
 side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test and `signoff run --early`.
-From a clean clone it took 14 minutes at commit a3332cd and 15 to 17
+From a clean clone it took 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
 minutes at 88d2b55, 1507cde and 3d4d117, each beside a flow run, 14 minutes
 at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at earlier commits
 with flow runs beside them.
