@@ -16,6 +16,21 @@ foreach lib $::env(FLOW_LIBS_FAST) {
   read_liberty -corner fast $lib
 }
 
+# Keep the size-1 buffer out of every repair
+# In runs closing-4, closing-5 and closing-7 the worst setup paths after the
+# ECO ran through buf_1 fanout buffers of the placement stage's repair, at
+# 0.40 to 0.43 ns of slew each once routed. The ECO already kept buf_1 out of
+# the cells it adds, after its first round's repair_design split a T2
+# register's fanout with a buf_1 that came to drive 0.16 pF once routed
+# (1.03 ns of slew).
+# The resizer takes set_dont_use only once a design is linked: each
+# repairing stage calls this after read_db. The ECO also keeps synthesis's
+# don't-use list (flow/eco.tcl); the stages before it may still size the
+# scan flops, as they did before.
+proc keep_repair_cells {} {
+  set_dont_use $::repair_dont_use
+}
+
 # Give the forwarded clock the delay of its own launch cell and pad
 # With ideal clocks the generated clock on tx_clk would leave its port at
 # the edge itself, while the data beside it pays for the same cell and pad.

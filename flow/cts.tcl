@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 read_db $out/4_2_stitch.odb
+keep_repair_cells
 read_sdc constraints/func.sdc
 source $::env(FLOW_RC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -34,15 +34,17 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Keep the library's don't-use cells and the size-1 buffer out of the repairs
-# The first round's repair_design split a T2 register's fanout with a buf_1,
-# which came to drive 0.16 pF once routed (1.03 ns of slew), since the new
-# nets are timed without wires here.
-set_dont_use [concat $dont_use sg13g2_buf_1]
+# (flow/common.tcl)
+set_dont_use [concat $dont_use $repair_dont_use]
 
 # Margins over the extracted wires, for the rerouted nets
 # The changed nets are timed on their global routes here and are routed in
 # detail afterwards.
-set eco_setup_margin 0.05
+# Run closing-7's rounds ended their sessions at +0.024, +0.042 and +0.054 ns
+# with a setup margin of 0.05 ns, and their extracted wires then read
+# -0.121, -0.000 and -0.013 ns: routing the changed nets and the wide-rule
+# clock trunks afresh took 0.04 to 0.15 ns off. The setup margin covers that.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 
 # Record every cell's master and place and every signal net's pins

@@ -10,6 +10,7 @@ foreach lib [expr {$corner eq "slow" ? $::env(FLOW_LIBS_SLOW) : $::env(FLOW_LIBS
   read_liberty $lib
 }
 read_db $::env(FLOW_HOLD_IN)
+keep_repair_cells
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source $::env(FLOW_RC)

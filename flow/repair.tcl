@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 read_db $out/4_3_cts.odb
+keep_repair_cells
 
 # Move the port budgets onto the built trees
 set ::clock_tree_built 1

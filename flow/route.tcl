@@ -14,6 +14,7 @@ foreach corner {slow fast} variable {FLOW_ROUTE_VIEW_LIBS_SLOW FLOW_ROUTE_VIEW_L
 # and saves it; the second routes the balanced design and repairs it.
 set balance_session [expr {[info exists ::env(FLOW_ROUTE_BALANCE)] && $::env(FLOW_ROUTE_BALANCE)}]
 read_db $out/[expr {$balance_session ? "5_0_route_view" : "5_0_balance_view"}].odb
+keep_repair_cells
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(FLOW_RC)

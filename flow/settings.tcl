@@ -5,6 +5,8 @@ set synth_period 9.708
 set abc_driver sg13g2_buf_4
 set abc_load 6.0
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+# Cells that the placement, tree, routing and ECO repairs may not add (flow/common.tcl)
+set repair_dont_use {sg13g2_buf_1}
 
 # Floorplan
 # Core sized for this share of standard cells and macros over the core area
