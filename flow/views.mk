@@ -20,6 +20,10 @@ FLOW_VIEWS_LIBS_fast := $(FLOW_LIBS_FAST)
 FLOW_VIEWS_RULES_slow := $(FLOW_PLATFORM)/rcx_patterns.rules
 FLOW_VIEWS_RULES_typical := $(FLOW_PLATFORM)/rcx_patterns.rules
 FLOW_VIEWS_RULES_fast := $(FLOW_PLATFORM)/rcx_patterns.rules
+# Capacitance per corner, as the flow's extraction reads it (flow/extract.tcl)
+FLOW_VIEWS_CAP_slow := 1.12
+FLOW_VIEWS_CAP_typical := 1.0
+FLOW_VIEWS_CAP_fast := 0.88
 
 # Stamp the closing run's results by content
 # The views take the final database and GDS that are there. Naming them as
@@ -58,7 +62,8 @@ FLOW_VIEWS_WIRES := $(FLOW_VIEWS_MODELS:.lib=.spef)
 
 $(FLOW_VIEWS_MODELS): $(FLOW_VIEWS_TOP)_%.lib: $(FLOW_VIEWS_OUT)/stamps/database $(FLOW_VIEWS_TOP)_func.sdc
 	$(FLOW_STAGE) views_$* env FLOW_VIEWS_CORNER=$* FLOW_VIEWS_LIBS="$(FLOW_VIEWS_LIBS_$*)" \
-	  FLOW_VIEWS_RULES=$(FLOW_VIEWS_RULES_$*) $(FLOW_OPENROAD) flow/views.tcl
+	  FLOW_VIEWS_RULES=$(FLOW_VIEWS_RULES_$*) FLOW_VIEWS_CAP_SCALE=$(FLOW_VIEWS_CAP_$*) \
+	  $(FLOW_OPENROAD) flow/views.tcl
 	$(FLOW_PYTHON) flow/views.py forwarded $@ || { rm -f $@; exit 1; }
 
 $(FLOW_VIEWS_WIRES): $(FLOW_VIEWS_TOP)_%.spef: $(FLOW_VIEWS_TOP)_%.lib

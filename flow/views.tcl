@@ -42,9 +42,16 @@ read_db $out/final.odb
 # Extract the wires with the corner's own rules
 source $::env(FLOW_RC)
 extract_parasitics -ext_model_file $::env(FLOW_VIEWS_RULES)
+# Scale the capacitance as the flow's extraction does (flow/extract.tcl)
+# At the nominal capacitance, the slow model of run closing-7 read +0.395 ns
+# of setup where sign-off read -0.013 ns.
+set scale $::env(FLOW_VIEWS_CAP_SCALE)
+if {$scale != 1.0} {
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+}
 write_spef $views/${top}_$corner.spef
 read_spef $views/${top}_$corner.spef
-puts "views: wrote $views/${top}_$corner.spef from $::env(FLOW_VIEWS_RULES)"
+puts "views: wrote $views/${top}_$corner.spef from $::env(FLOW_VIEWS_RULES) at $scale times its capacitance"
 
 # Model the functional mode on the built clock trees
 read_sdc $views/${top}_func.sdc

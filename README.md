@@ -118,9 +118,6 @@ Open:
   fill cell back there; on closing-7's ECO database the kit's rule reads 0
   markers on a clip of the cell layout, but the fix has not been through a
   closing run or a full-die DRC.
-- The slow-corner session of `make views` reads +0.395 ns of setup on
-  closing-7's database where the flow's timing and sign-off read
-  -0.013 ns; the cause has not been found (`doc/integration.rst`).
 - Release 1.0 waits for a run that gives SIGNOFF PASS; `signoff run
   --release` has not been run.
 
