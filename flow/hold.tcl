@@ -10,7 +10,8 @@ foreach lib [expr {$corner eq "slow" ? $::env(FLOW_LIBS_SLOW) : $::env(FLOW_LIBS
   read_liberty $lib
 }
 read_db $::env(FLOW_HOLD_IN)
-keep_repair_cells
+# Keep the size-1 buffer out of the repair (flow/common.tcl)
+set_dont_use $repair_dont_use
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source $::env(FLOW_RC)
