@@ -381,6 +381,15 @@ the extracted wires leave over 90% of its slew limit, and behind each cell
 over its load limit (``flow/eco_drv.tcl``). From run ``closing-5`` on, no
 pin is over its slew or load limit at sign-off.
 
+No repair stage adds ``sg13g2_buf_1`` (``repair_dont_use`` in
+``flow/settings.tcl``): in runs ``closing-4`` to ``closing-7`` the worst
+setup paths after the ECO ran through size-1 fanout buffers of the
+placement stage's repair, each at 0.40 to 0.43 ns of slew on its routed
+wires. Each ECO round repairs setup to 0.15 ns over the extracted wires,
+since routing its changed nets and the clock trunks that it routes afresh
+took 0.04 to 0.15 ns off paths that its session did not touch in run
+``closing-7``.
+
 Power grid
 ----------
 

@@ -140,7 +140,22 @@ repair_design
 source flow/eco_drv.tcl
 buffer_macro_pin_slews
 buffer_load_violators
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# Repair setup; if the repair stops on a net whose global route does not
+# reach all its pins, keep what it has done and go on
+# With a 0.15 ns margin on closing-7's database (trial eco-margin),
+# repair_timing stopped with RSZ-0074 on a fanout net of the placement
+# stage whose global route reached 1 of its 8 pins, after it had taken the
+# worst slack from -0.013 to +0.049 ns; run closing-8's fourth round
+# stopped the same way on a 3-pin net at -0.145 ns. Holding the net and its driver with
+# set_dont_touch did not keep the repair off it, nor did repairing without
+# buffering, nor taking a load off the net and putting it back so that the
+# incremental router would route it again: each repair stopped there anew.
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco: repair_timing stopped with RSZ-0074; its changes so far are kept"
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 # Legalize only the new and resized cells
 # With every cell free, legalizing 168 resized and 204 new cells moved 1,252
