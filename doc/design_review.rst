@@ -261,7 +261,7 @@ finding is closed.
        (setup, then hold) on the routes' parasitics with incremental global
        routing, in the session of the global route, with the macros'
        routing views timed from run-time copies of their Liberty.
-     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back. The hold repair had set the delay that the tag macros' 0.454 ns input hold needs right after the P0 registers, on branches their setup paths share (``closing-4``: -1.389 ns on extracted wires before the ECO); ``flow/hold_pins.tcl`` (commit 3d4d117) puts it on each macro pin's own branch ahead of every hold repair, and trial ``hold-pins`` read -0.009 ns after repair on the global routes (``runs/closing-4.rst``). Run ``closing-5`` read -0.009 ns after repair on the global routes and -1.296 ns on the extracted wires before the ECO; ``flow/eco_drv.tcl`` (commit 56efc3c) buffers the macro input pins that the routed wires leave slow, which repair_design's estimate does not see (trial ``pin-slew``, ``runs/pin-slew-trial.rst``). Sign-off of ``closing-5`` after two ECO rounds: hold met at every corner, no slew or load miss, setup -0.121 ns on 4 endpoints. Third and fourth rounds (``closing-6``, ``closing-7``): -0.000 ns, then -0.013 ns on 1 endpoint (flow timing), each round's session ending near its 0.05 ns margin and its routing taking 0.04 to 0.15 ns off elsewhere. Open: setup, with size-1 fanout buffers of the placement stage's repair on every worst path since ``closing-4``.
+     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back. The hold repair had set the delay that the tag macros' 0.454 ns input hold needs right after the P0 registers, on branches their setup paths share (``closing-4``: -1.389 ns on extracted wires before the ECO); ``flow/hold_pins.tcl`` (commit 3d4d117) puts it on each macro pin's own branch ahead of every hold repair, and trial ``hold-pins`` read -0.009 ns after repair on the global routes (``runs/closing-4.rst``). Run ``closing-5`` read -0.009 ns after repair on the global routes and -1.296 ns on the extracted wires before the ECO; ``flow/eco_drv.tcl`` (commit 56efc3c) buffers the macro input pins that the routed wires leave slow, which repair_design's estimate does not see (trial ``pin-slew``, ``runs/pin-slew-trial.rst``). Sign-off of ``closing-5`` after two ECO rounds: hold met at every corner, no slew or load miss, setup -0.121 ns on 4 endpoints. Third and fourth rounds (``closing-6``, ``closing-7``): -0.000 ns, then -0.013 ns on 1 endpoint (flow timing), each round's session ending near its 0.05 ns margin and its routing taking 0.04 to 0.15 ns off elsewhere. Open: setup, with size-1 fanout buffers of the placement stage's repair on every worst path since ``closing-4``. Run ``closing-8`` (``runs/closing-8.rst``, one commit, bd6fc22) kept ``sg13g2_buf_1`` out of every repair and gave each ECO round a 0.15 ns margin: -0.100 ns after repair on the global routes, then -0.295, -0.161 and -0.145 ns after ECO rounds one to three, each round's routing taking 0.30 to 0.45 ns off its session's +0.15 ns; its fourth round stopped with RSZ-0074 (a net whose global route reached 1 of its 3 pins), which commit 20b6e4d now gets past. Open.
    * - F3
      - serious
      - Core skew read 0.556 ns at the tree stage and 1.382 ns slow on the
@@ -316,7 +316,7 @@ finding is closed.
        read other port budgets than sign-off.
      - The closing ``make signoff`` runs from one commit in a clean work
        tree, named in ``runs/`` and the README.
-     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again. Runs ``closing-5`` to ``closing-7`` moved the checkout at stage boundaries (0ec4d44, 56efc3c, 01f8da3, e22c178), each move changing only files that no earlier stage reads, and make, which stamps each stage by its inputs' content, redid none of the earlier stages; the records say so. A ``make signoff`` of e22c178 from an empty build folder has not been run.
+     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again. Runs ``closing-5`` to ``closing-7`` moved the checkout at stage boundaries (0ec4d44, 56efc3c, 01f8da3, e22c178), each move changing only files that no earlier stage reads, and make, which stamps each stage by its inputs' content, redid none of the earlier stages; the records say so. A ``make signoff`` of e22c178 from an empty build folder has not been run. Run ``closing-8`` ran from one commit (bd6fc22) on an empty build folder through three ECO rounds and stopped in the fourth, before sign-off. Open.
    * - F9
      - moderate
      - 4 of 30 and 2 of 20 mutants survived with no record of which.

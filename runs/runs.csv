@@ -43,3 +43,5 @@ closing-5,2026-12-21,0ec4d44 then 56efc3c,final,-0.121,-0.213,0.046,0,1 (pSD.b),
 closing-6,2026-12-22,01f8da3,final,-0.000,-0.001,0.051,0,0 (router),,55.9,third ECO round on closing-5's build folder (no earlier stage redone); flow timing only; sign-off stopped at its start; runs/closing-7.rst
 eco-5,2026-12-22,e22c178 (by hand),eco_5,-0.001,-0.001,0.051,0,2008 (router),,,trial: fifth ECO round on closing-7's database on 4 threads; pin swaps on 22 nets only; routing left 2008 markers after a net lost pin access; not in the flow; runs/closing-7.rst
 closing-7,2026-12-22,e22c178,final,-0.013,-0.013,0.051,0,1 (pSD.b),1219270,55.9,fourth ECO round on closing-6's build folder (no earlier stage redone); make signoff on 12 threads; SIGNOFF FAIL: 27 passed; failed: slack (setup -0.013344 ns at 1 endpoint) and drc (one pSD.b marker); skew 0.592/0.317 ns; drop 10.26/10.14 mV; runs/closing-7.rst
+eco-margin,2026-12-22,bd6fc22 (by hand),eco_5,-0.098,-0.098,0.170,0,2057 (router),,,trial: ECO round with the 0.15 ns setup margin on closing-7's database on 3 threads; repair_timing stopped with RSZ-0074 at +0.049 ns; routing left 2057 markers after a pin lost access; runs/closing-8.rst
+closing-8,2026-12-22,bd6fc22,eco_3,-0.145,-0.436,0.051,0,0 (router),,,make signoff on 12 threads from an empty build folder at one commit; buf_1 out of every repair and a 0.15 ns ECO setup margin; GRT -0.100 ns after repair; stopped in the fourth ECO round with RSZ-0074; no sign-off; runs/closing-8.rst

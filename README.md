@@ -29,7 +29,7 @@ the code in [doc/ecc.rst](doc/ecc.rst), the review tables in
 The design is **not signed off**, and no release has been made: `signoff`
 gives SIGNOFF FAIL on run closing-7, with two classes failing: `slack` (setup -0.0133 ns at one endpoint) and `drc` (one pSD.b marker); the other 27 pass.
 
-Run closing-7 (`runs/closing-7.rst`) gives the figures: `make signoff` in a
+Run closing-7 (`runs/closing-7.rst`) gives the figures, since no later run reached sign-off (run closing-8 at bd6fc22 stopped in its ECO, see Open; the flow changed after e22c178 in 50ace41, bd6fc22 and 20b6e4d, and the views in 46955cc): `make signoff` in a
 clean checkout of commit e22c178, pinned at 12 threads. Its stages through
 the third ECO round were built in the same build folder by `make signoff`
 at the commits before it, whose inputs to those stages are the same file
@@ -83,9 +83,9 @@ load at every pin, hold at every corner, routing and LVS with no short
 hold, the transmit link pins at every corner, the DRC classes of run
 final-2, the static drop record with the macros' supply pins
 (`doc/ir.rst`), MBIST on the final netlist with a stuck cell that must
-fail, the hand-off views (`make views`, built on run closing-7's database), the
+fail, the hand-off views (`make views`, built on run closing-7's database; from commit 46955cc each corner's SPEF is scaled as the flow's extraction is, which took the slow session from +0.395 to -0.013 ns of setup on that database, sign-off's figure), the
 pinout, the integration notes, every surviving mutant listed, and CI in 14
-to 17 minutes from a clean clone (13 minutes at 484b455).
+to 17 minutes from a clean clone (13 minutes at 484b455, 15.5 minutes at 50ace41).
 
 Open:
 
@@ -105,11 +105,24 @@ Open:
   extraction, but its routing left 2,008 markers after a net lost its pin
   access; it is not in the flow. The size-1 buffers have stood on every worst path since run
   closing-4: the ECO keeps `sg13g2_buf_1` out of what it adds, but the
-  placement stage's repair still uses it. Keeping it out there, or routing
-  the trunks in the ECO only when they change, needs a closing run from an
-  empty build folder (about 5 hours on 12 threads).
-- No `make signoff` of one commit from an empty build folder has been run
-  since closing-2: closing-7's stages come from four commits, each of which
+  placement stage's repair still used it. Run closing-8 kept it out of
+  every repair, with the result below; routing the trunks in the ECO only
+  when they change has not been tried.
+- Run closing-8 (`runs/closing-8.rst`): `make signoff` from an empty build
+  folder at one commit, bd6fc22, with `sg13g2_buf_1` kept out of every
+  repair stage and a 0.15 ns setup margin in each ECO round. Global routing
+  read -0.100 ns after repair (closing-5: -0.009 ns) and detailed routing
+  left 1 marker, which the first ECO round's routing repaired. Each round's
+  session reached +0.15 ns, but its routing then took 0.45, 0.31 and
+  0.30 ns off (-0.295, -0.161, -0.145 ns after rounds one to three, flow
+  timing), three times the loss at the 0.05 ns margin; the two changes came
+  together, so the run does not say which caused it. The fourth round
+  stopped the run with RSZ-0074, repair_timing failing on a net whose
+  global route reached 1 of its 3 pins (trial eco-margin met the same on
+  closing-7's database); commit 20b6e4d keeps the repair's changes and goes
+  on, not yet through a closing run. No sign-off came from closing-8.
+- No `make signoff` of one commit from an empty build folder has reached
+  sign-off since closing-2 (closing-8 stopped in its ECO): closing-7's stages come from four commits, each of which
   changed only files that no earlier stage reads (finding F8).
 - DRC: one pSD.b marker at (1016.32, 740.88) in closing-5 and closing-7,
   where a scan flop and a buf_8 on facing rows end one site apart beside
