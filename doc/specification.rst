@@ -385,10 +385,11 @@ No repair stage adds ``sg13g2_buf_1`` (``repair_dont_use`` in
 ``flow/settings.tcl``): in runs ``closing-4`` to ``closing-7`` the worst
 setup paths after the ECO ran through size-1 fanout buffers of the
 placement stage's repair, each at 0.40 to 0.43 ns of slew on its routed
-wires. Each ECO round repairs setup to 0.15 ns over the extracted wires,
-since routing its changed nets and the clock trunks that it routes afresh
-took 0.04 to 0.15 ns off paths that its session did not touch in run
-``closing-7``.
+wires. Each ECO round repairs setup to 0.05 ns over the extracted wires.
+Routing its changed nets and the clock trunks that it routes afresh took
+0.04 to 0.15 ns off paths that its session did not touch in run
+``closing-7``; a margin of 0.15 ns in run ``closing-8`` changed more nets a
+round, and routing then took 0.30 to 0.45 ns off.
 
 Power grid
 ----------

@@ -43,8 +43,11 @@ set_dont_use [concat $dont_use $repair_dont_use]
 # Run closing-7's rounds ended their sessions at +0.024, +0.042 and +0.054 ns
 # with a setup margin of 0.05 ns, and their extracted wires then read
 # -0.121, -0.000 and -0.013 ns: routing the changed nets and the wide-rule
-# clock trunks afresh took 0.04 to 0.15 ns off. The setup margin covers that.
-set eco_setup_margin 0.15
+# clock trunks afresh took 0.04 to 0.15 ns off. Run closing-8 took a margin
+# of 0.15 ns together with buf_1 kept out, and its rounds lost 0.30 to 0.45 ns
+# in routing, each on more changed nets. The margin is back at closing-7's
+# 0.05 ns with buf_1 still kept out, so that the two changes are judged apart.
+set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
 # Record every cell's master and place and every signal net's pins
