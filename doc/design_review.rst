@@ -261,7 +261,7 @@ finding is closed.
        (setup, then hold) on the routes' parasitics with incremental global
        routing, in the session of the global route, with the macros'
        routing views timed from run-time copies of their Liberty.
-     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back. The hold repair had set the delay that the tag macros' 0.454 ns input hold needs right after the P0 registers, on branches their setup paths share (``closing-4``: -1.389 ns on extracted wires before the ECO); ``flow/hold_pins.tcl`` (commit 3d4d117) puts it on each macro pin's own branch ahead of every hold repair, and trial ``hold-pins`` read -0.009 ns after repair on the global routes (``runs/closing-4.rst``). Run ``closing-5`` read -0.009 ns after repair on the global routes and -1.296 ns on the extracted wires before the ECO; ``flow/eco_drv.tcl`` (commit 56efc3c) buffers the macro input pins that the routed wires leave slow, which repair_design's estimate does not see (trial ``pin-slew``, ``runs/pin-slew-trial.rst``). Sign-off of ``closing-5`` after two ECO rounds: hold met at every corner, no slew or load miss, setup -0.121 ns on 4 endpoints. Third and fourth rounds (``closing-6``, ``closing-7``): -0.000 ns, then -0.013 ns on 1 endpoint (flow timing), each round's session ending near its 0.05 ns margin and its routing taking 0.04 to 0.15 ns off elsewhere. Open: setup, with size-1 fanout buffers of the placement stage's repair on every worst path since ``closing-4``. Run ``closing-8`` (``runs/closing-8.rst``, one commit, bd6fc22) kept ``sg13g2_buf_1`` out of every repair and gave each ECO round a 0.15 ns margin: -0.100 ns after repair on the global routes, then -0.295, -0.161 and -0.145 ns after ECO rounds one to three, each round's routing taking 0.30 to 0.45 ns off its session's +0.15 ns; its fourth round stopped with RSZ-0074 (a net whose global route reached 1 of its 3 pins), which commit 20b6e4d now gets past. Open.
+     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back. The hold repair had set the delay that the tag macros' 0.454 ns input hold needs right after the P0 registers, on branches their setup paths share (``closing-4``: -1.389 ns on extracted wires before the ECO); ``flow/hold_pins.tcl`` (commit 3d4d117) puts it on each macro pin's own branch ahead of every hold repair, and trial ``hold-pins`` read -0.009 ns after repair on the global routes (``runs/closing-4.rst``). Run ``closing-5`` read -0.009 ns after repair on the global routes and -1.296 ns on the extracted wires before the ECO; ``flow/eco_drv.tcl`` (commit 56efc3c) buffers the macro input pins that the routed wires leave slow, which repair_design's estimate does not see (trial ``pin-slew``, ``runs/pin-slew-trial.rst``). Sign-off of ``closing-5`` after two ECO rounds: hold met at every corner, no slew or load miss, setup -0.121 ns on 4 endpoints. Third and fourth rounds (``closing-6``, ``closing-7``): -0.000 ns, then -0.013 ns on 1 endpoint (flow timing), each round's session ending near its 0.05 ns margin and its routing taking 0.04 to 0.15 ns off elsewhere. Open: setup, with size-1 fanout buffers of the placement stage's repair on every worst path since ``closing-4``. Run ``closing-8`` (``runs/closing-8.rst``, one commit, bd6fc22) kept ``sg13g2_buf_1`` out of every repair and gave each ECO round a 0.15 ns margin: -0.100 ns after repair on the global routes, then -0.295, -0.161 and -0.145 ns after ECO rounds one to three, each round's routing taking 0.30 to 0.45 ns off its session's +0.15 ns; its fourth round stopped with RSZ-0074 (a net whose global route reached 1 of its 3 pins), which commit 20b6e4d now gets past. Run ``closing-9`` (``runs/closing-9.rst``, one commit, 875bfa7) kept buf_1 out with the margin back at 0.05 ns: -0.611, -0.202, -0.117 and -0.117 ns after rounds one to four, each after a session at +0.03 to +0.05 ns; sign-off -0.117 ns on 13 endpoints. In its third round the session's repair_timing moved two paths whose cells it did not change by 0.16 to 0.19 ns, which the routed result did not keep, and the global-route estimate read the whole database 0.28 ns better than its extraction: the likely cause is that the repair times the nets it touches, pin swaps included, on that estimate. Open.
    * - F3
      - serious
      - Core skew read 0.556 ns at the tree stage and 1.382 ns slow on the
@@ -309,14 +309,14 @@ finding is closed.
        the end cap and drops any box that fails it; ``flow/pad_joints.tcl``
        splits joints into fingers of 30 um at most and keeps its TopVia2
        cuts 1.06 um clear of the grid's own. ``flow/fill.py`` fills each 400 um tile to its own density first and fills Metal5 over the macros, whose abstracts name no Metal5, and ``flow/finish.tcl`` puts a fill cell back where two facing wells would end 0.48 um apart. ``make drc-test`` runs the kit's deck on drawn cases, four of which must fail.
-     - Clips of run ``final-2`` (0 markers of each class after the fix, 0 of 9 windows on the worst window), then run ``closing-2``: sign-off's full-die DRC of its GDS with seal ring and fill finds no marker of any rule (846 inside the kit's I/O cells not counted, F11), and metal density passes every window. Runs ``closing-5`` and ``closing-7``: one pSD.b marker at (1016.32, 740.88), where a scan flop and a buf_8 on facing rows end one site apart beside open stretches whose fill cells the finish stage takes out; ``flow/finish.tcl`` puts a fill cell back there from commit ccef0d8 (0 markers on a clip of closing-7's cell layout), not yet through a full-die DRC. Open for that marker.
+     - Clips of run ``final-2`` (0 markers of each class after the fix, 0 of 9 windows on the worst window), then run ``closing-2``: sign-off's full-die DRC of its GDS with seal ring and fill finds no marker of any rule (846 inside the kit's I/O cells not counted, F11), and metal density passes every window. Runs ``closing-5`` and ``closing-7``: one pSD.b marker at (1016.32, 740.88), where a scan flop and a buf_8 on facing rows end one site apart beside open stretches whose fill cells the finish stage takes out; ``flow/finish.tcl`` puts a fill cell back there from commit ccef0d8 (0 markers on a clip of closing-7's cell layout), not yet through a full-die DRC. Run ``closing-9``: sign-off's full-die DRC counts no marker; the pSD.b row found nothing and is taken out of ``signoff/pending``. Closed.
    * - F8
      - serious
      - Run final-2's work tree moved forward while it ran, so hold repair
        read other port budgets than sign-off.
      - The closing ``make signoff`` runs from one commit in a clean work
        tree, named in ``runs/`` and the README.
-     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again. Runs ``closing-5`` to ``closing-7`` moved the checkout at stage boundaries (0ec4d44, 56efc3c, 01f8da3, e22c178), each move changing only files that no earlier stage reads, and make, which stamps each stage by its inputs' content, redid none of the earlier stages; the records say so. A ``make signoff`` of e22c178 from an empty build folder has not been run. Run ``closing-8`` ran from one commit (bd6fc22) on an empty build folder through three ECO rounds and stopped in the fourth, before sign-off. Open.
+     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again. Runs ``closing-5`` to ``closing-7`` moved the checkout at stage boundaries (0ec4d44, 56efc3c, 01f8da3, e22c178), each move changing only files that no earlier stage reads, and make, which stamps each stage by its inputs' content, redid none of the earlier stages; the records say so. A ``make signoff`` of e22c178 from an empty build folder has not been run. Run ``closing-8`` ran from one commit (bd6fc22) on an empty build folder through three ECO rounds and stopped in the fourth, before sign-off. Run ``closing-9``: ``make signoff`` and ``make views`` in a clean checkout of commit 875bfa7 on an empty build folder, every stage through sign-off and the views from that commit (``runs/closing-9.rst``, named in the README). Closed for that run.
    * - F9
      - moderate
      - 4 of 30 and 2 of 20 mutants survived with no record of which.

@@ -11,7 +11,7 @@ corrected words in idle cycles, an error manager retires failing ways,
 control and configuration flops are triplicated, and an SPI port gives access
 to configuration, counters, error injection and memory BIST.
 
-![Chip after four timing ECO rounds and fill cells, run closing-7](runs/closing-7.png)
+![Chip after four timing ECO rounds, fill cells and metal fill, run closing-9](runs/closing-9.png)
 
 The interface (pins, flits, registers, collisions, resets) is in
 [doc/interface.rst](doc/interface.rst), the structure, clocks, floorplan,
@@ -27,44 +27,45 @@ the code in [doc/ecc.rst](doc/ecc.rst), the review tables in
 ## Targets and results
 
 The design is **not signed off**, and no release has been made: `signoff`
-gives SIGNOFF FAIL on run closing-7, with two classes failing: `slack` (setup -0.0133 ns at one endpoint) and `drc` (one pSD.b marker); the other 27 pass.
+gives SIGNOFF FAIL on run closing-9. One class is open, `slack` (setup
+-0.117 ns at the slow corner in `func` and `mbist`, 13 of 20,851
+endpoints); `drc` failed only because its pending row for the pSD.b marker
+of runs closing-5 and closing-7 found nothing under it, and that row is now
+taken out; the other 27 classes pass.
 
-Run closing-7 (`runs/closing-7.rst`) gives the figures, since no later run reached sign-off (run closing-8 at bd6fc22 stopped in its ECO, see Open; the flow changed after e22c178 in 50ace41, bd6fc22 and 20b6e4d, and the views in 46955cc): `make signoff` in a
-clean checkout of commit e22c178, pinned at 12 threads. Its stages through
-the third ECO round were built in the same build folder by `make signoff`
-at the commits before it, whose inputs to those stages are the same file
-for file: run closing-5 (`runs/closing-5.rst`) from an empty build folder
-at 0ec4d44 through detailed routing and at 56efc3c through two ECO rounds,
-then run closing-6 at 01f8da3 through the third round. Make redid no stage
-whose inputs' content had not changed. "Sign-off" figures are `signoff run`
-in full on closing-7's database (`runs/signoff.csv`); "flow" figures are
-the flow's own timing on extracted wires, one corner a session; "own
-check" figures come from `make own-checks` beside sign-off. Run
-closing-5's own sign-off, two ECO rounds earlier, is in its record.
+Run closing-9 (`runs/closing-9.rst`) gives the figures: `make signoff`
+followed by `make views`, in a clean checkout of commit 875bfa7 on an empty
+build folder, pinned at 12 threads, with no stage taken from another
+commit. "Sign-off" figures are `signoff run` in full on its database
+(`runs/signoff.csv`); "flow" figures are the flow's own timing on
+extracted wires, one corner a session; "own check" figures come from
+`make own-checks` beside sign-off. The commits after 875bfa7 change
+records and documents only. Earlier runs' sign-offs are in their records
+(closing-7 reached -0.013 ns from stages built at four commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 103 MHz (9.708 ns) | constrained at 9.708 ns in `func` and `mbist` | all |
-| Setup, slow corner | 0 at sign-off | sign-off: -0.0133 ns in `func` and `mbist`, 1 of 20,851 endpoints (closing-5 after two ECO rounds: -0.121 ns, 4 endpoints; closing-2: -0.366 ns, 29); flow: +2.276 ns fast, `shift` +0.375 ns slow | closing-7 |
-| Hold, every corner | 0 at sign-off | sign-off: met in every mode at every corner (flow: +0.170 ns slow, +0.051 ns fast; closing-2: -0.092 ns fast) | closing-7 |
-| Link pins against `rx_clk` and `tx_clk` | 0 | every input and output met at every corner (sign-off `slack`) | closing-7 |
-| Core skew | at most 0.6 ns | own check: 0.592 ns slow, 0.317 ns fast on extracted wires (closing-5: 0.373 and 0.343 ns on the global routes); sign-off `clocks` passes | closing-7 |
-| Clock slew | at most 150 ps (typical) | no clock pin over (sign-off `clocks`); worst 0.122 ns at the typical corner in the last ECO round's plan (closing-2: 3 pins over, 188.7 ps) | closing-7 |
-| Slew and load, every corner | Liberty limits | no pin over its slew or load limit at any corner (sign-off `electrical`; closing-2: 26 over in slew, 5 in load); the 20 output pads face the board load, whose slew sign-off does not judge | closing-7 |
+| Setup, slow corner | 0 at sign-off | sign-off: -0.117 ns in `func` and `mbist`, 13 of 20,851 endpoints, TNS -0.878 ns (closing-7: -0.0133 ns, 1 endpoint; closing-2: -0.366 ns, 29); flow: +2.247 ns fast, `shift` +0.302 ns slow | closing-9 |
+| Hold, every corner | 0 at sign-off | sign-off: met in every mode at every corner, +0.052 ns (flow: +0.193 ns slow, +0.052 ns fast; closing-2: -0.092 ns fast) | closing-9 |
+| Link pins against `rx_clk` and `tx_clk` | 0 | every input and output met at every corner (sign-off `slack`) | closing-9 |
+| Core skew | at most 0.6 ns | own check: 0.527 ns slow, 0.304 ns fast on extracted wires (closing-7: 0.592 and 0.317 ns); sign-off `clocks` passes | closing-9 |
+| Clock slew | at most 150 ps (typical) | no clock pin over (sign-off `clocks`); worst 0.120 ns at the typical corner in the last ECO round's plan (closing-2: 3 pins over, 188.7 ps) | closing-9 |
+| Slew and load, every corner | Liberty limits | no pin over its slew or load limit at any corner (sign-off `electrical`; closing-2: 26 over in slew, 5 in load); the 20 output pads face the board load, whose slew sign-off does not judge | closing-9 |
 | Read-hit latency, request to response register | at most 8 core cycles | 6 cycles | core bench |
 | Scrub pass | 4,096/L idle cycles | 4,096 at L = 1 (2,048 at L = 2) | core bench |
 | Link busy, power-virus run | at least 95% | 100.0% | bench `test=workload` |
 | Cells | about 38,700 at L = 1 (the planned 31,000 corrected to the frozen RTL's count; sign-off limit 93,000) | 38,632 logic cells | final-2, column-east |
-| Utilization | 56% | 55.9% (1.219 mm2 of cells) on the final database | closing-7 |
-| Die and core | 2,946 um square die | die 2,946 um, core 2,268.00 um | closing-7 |
-| Global routing | no overflow | 0, 6.18 m of wire | closing-5 |
-| Detailed routing, antennas | no markers | 0 markers after detailed routing and after each of the four ECO rounds; sign-off `routing` finds no short and antennas pass (closing-2: 2 Metal5 shorts) | closing-5, closing-7 |
-| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.26 mV (VDD) and 10.14 mV (VSS) at cell pins, 9.04 and 7.68 mV at the macros' pins (estimate, typical-only SRAM power), 99.6% of pins annotated from the workload's 139.09 mW; sign-off `ir`: 8.41 mV (0.70%) VDD, 8.27 mV (0.69%) VSS | closing-7 |
-| LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes; closing-2: 1 short) | closing-7 |
-| DRC | clean | sign-off `drc` on the full GDS with seal ring and fill: 1 pSD.b marker at (1016.32, 740.88), where facing rows' cells end one site apart beside open stretches (fixed in commit ccef0d8, not yet through a closing run); 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | closing-7 |
-| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, and a copy with one T1 cell stuck at 1 fails T1 alone; no control output X or Z after reset, on the synthesized and the final netlist | closing-7 |
-| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | closing-7 |
-| Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | CI trial at c60565e |
+| Utilization | 56% | 56.7% (1.264 mm2 of cells) on the final database (closing-7: 55.9%) | closing-9 |
+| Die and core | 2,946 um square die | die 2,946 um, core 2,268.00 um | closing-9 |
+| Global routing | no overflow | 0, 6.27 m of wire (closing-5: 6.18 m) | closing-9 |
+| Detailed routing, antennas | no markers | 1 marker after detailed routing (a Metal5 short with VDD), repaired by the first ECO round's routing; 0 after each of the four ECO rounds; sign-off `routing` finds no short and antennas pass (closing-2: 2 Metal5 shorts) | closing-9 |
+| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.27 mV (VDD) and 10.64 mV (VSS) at cell pins, 9.06 and 7.71 mV at the macros' pins (estimate, typical-only SRAM power), from the workload's 139.64 mW; sign-off `ir`: 8.42 mV (0.70%) VDD, 8.67 mV (0.72%) VSS | closing-9 |
+| LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes; closing-2: 1 short) | closing-9 |
+| DRC | clean | sign-off `drc` on the full GDS with seal ring and fill: no marker counted; the pSD.b marker of closing-5 and closing-7 is gone (fill cell put back, commit ccef0d8), and the class failed only on its pending row, since taken out; 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | closing-9 |
+| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro (the stuck-cell copy that must fail T1 alone is `make check-mbist-test`, last run on closing-7); no control output X or Z after reset, on the synthesized and the final netlist | closing-9 |
+| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | closing-9 |
+| Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | closing-9 |
 | Protocol models | no error within 5 minutes each | protocol 2.7 M states, pipeline 30.2 M states, both clean | `make model` |
 
 ## Status
@@ -79,58 +80,44 @@ routed wires leave over their limits (`flow/eco_drv.tcl`), wide-rule
 routing of the long clock trunks with no open net (checked on the extracted
 wires), core skew within 0.6 ns on extracted wires, clock slew, slew and
 load at every pin, hold at every corner, routing and LVS with no short
-(run closing-5's sign-off and closing-7's), receive capture and scan-in
+(runs closing-5, closing-7 and closing-9), receive capture and scan-in
 hold, the transmit link pins at every corner, the DRC classes of run
-final-2, the static drop record with the macros' supply pins
-(`doc/ir.rst`), MBIST on the final netlist with a stuck cell that must
-fail, the hand-off views (`make views`, built on run closing-7's database; from commit 46955cc each corner's SPEF is scaled as the flow's extraction is, which took the slow session from +0.395 to -0.013 ns of setup on that database, sign-off's figure), the
-pinout, the integration notes, every surviving mutant listed, and CI in 14
-to 17 minutes from a clean clone (13 minutes at 484b455, 15.5 minutes at 50ace41).
+final-2 and the pSD.b marker of closing-5 and closing-7 (no marker counted
+on closing-9's full die), the static drop record with the macros' supply
+pins (`doc/ir.rst`, on closing-7's maps), MBIST on the final netlist with a
+stuck cell that must fail, the hand-off views (`make views`, built in
+closing-9 from its own database; each corner's SPEF scaled as the flow's
+extraction is), the pinout, the integration notes, every surviving mutant
+listed, a closing `make signoff` from one commit on an empty build folder
+through sign-off and the views (closing-9 at 875bfa7, finding F8), and CI
+in 9 to 17 minutes from a clean clone (8.9 minutes at 875bfa7 on this
+machine, 15.5 minutes at 50ace41).
 
 Open:
 
-- Setup at the slow corner: -0.0133 ns at one endpoint in `func` and
-  `mbist` at sign-off (`signoff/pending`), from a P5 register of the lookup
-  through four size-1 fanout buffers of the placement stage's repair and
-  seven gates of the code's encoder to a scoreboard entry, with the capture
-  clock 0.50 ns before the launch clock. The rounds after the second move
-  the worst endpoint rather than close it: -0.121, -0.000 and -0.013 ns
-  after rounds two to four (runs closing-5, closing-6, closing-7). Each
-  round's session ends near its 0.05 ns margin, and its routing then takes
-  0.04 to 0.15 ns off on paths it did not touch: besides the changed nets
-  it routes afresh the 173 nets that tie two pins of one macro and the 52
-  wide-rule clock trunks, for the reasons given in `flow/eco_route.tcl`.
-  A fifth round on closing-7's database (trial eco-5, `runs/closing-7.rst`)
-  made no cell change, swapped pins on 22 nets, and read -0.001 ns on its
-  extraction, but its routing left 2,008 markers after a net lost its pin
-  access; it is not in the flow. The size-1 buffers have stood on every worst path since run
-  closing-4: the ECO keeps `sg13g2_buf_1` out of what it adds, but the
-  placement stage's repair still used it. Run closing-8 kept it out of
-  every repair, with the result below; routing the trunks in the ECO only
-  when they change has not been tried.
-- Run closing-8 (`runs/closing-8.rst`): `make signoff` from an empty build
-  folder at one commit, bd6fc22, with `sg13g2_buf_1` kept out of every
-  repair stage and a 0.15 ns setup margin in each ECO round. Global routing
-  read -0.100 ns after repair (closing-5: -0.009 ns) and detailed routing
-  left 1 marker, which the first ECO round's routing repaired. Each round's
-  session reached +0.15 ns, but its routing then took 0.45, 0.31 and
-  0.30 ns off (-0.295, -0.161, -0.145 ns after rounds one to three, flow
-  timing), three times the loss at the 0.05 ns margin; the two changes came
-  together, so the run does not say which caused it. The fourth round
-  stopped the run with RSZ-0074, repair_timing failing on a net whose
-  global route reached 1 of its 3 pins (trial eco-margin met the same on
-  closing-7's database); commit 20b6e4d keeps the repair's changes and goes
-  on, not yet through a closing run. No sign-off came from closing-8.
-- No `make signoff` of one commit from an empty build folder has reached
-  sign-off since closing-2 (closing-8 stopped in its ECO): closing-7's stages come from four commits, each of which
-  changed only files that no earlier stage reads (finding F8).
-- DRC: one pSD.b marker at (1016.32, 740.88) in closing-5 and closing-7,
-  where a scan flop and a buf_8 on facing rows end one site apart beside
-  open stretches whose fill cells the finish stage takes out, their pSD
-  0.17 um apart against 0.31 um (`signoff/pending`). Commit ccef0d8 puts a
-  fill cell back there; on closing-7's ECO database the kit's rule reads 0
-  markers on a clip of the cell layout, but the fix has not been through a
-  closing run or a full-die DRC.
+- Setup at the slow corner: -0.117 ns at 13 endpoints in `func` and
+  `mbist` at sign-off of closing-9 (`signoff/pending`), worst from
+  `u_arbiter.u_p0` (copy 0, bit 40) to `u_arbiter.p0_tag_value[53]`. Each
+  ECO round's session ends at +0.03 to +0.05 ns, and the next extraction
+  reads 0.15 to 0.66 ns less: -0.611, -0.202, -0.117 and -0.117 ns after
+  rounds one to four. On paths whose cells a round did not change, the
+  session's repair_timing alone moved the slack by 0.16 to 0.19 ns, which
+  the routed result did not keep, and the global-route estimate reads the
+  whole design 0.28 ns better than its extraction
+  (`runs/closing-9.rst`). The likely cause is that the repair times the
+  nets it touches, pin swaps included, on that estimate; next, the ECO
+  without pin swapping and with its changed nets timed on parasitics that
+  match the extraction. Scaling the estimate's layer capacitance to the
+  extraction in the session (trial eco-calibrated) stopped the session
+  with RSZ-0074 and is not in the flow.
+- `sg13g2_buf_1` out of every repair stage (closing-8, closing-9) gave
+  -0.100 ns at global routing against closing-5's -0.009 ns and a first
+  ECO round that read -0.611 ns (closing-8 at its 0.15 ns margin:
+  -0.295 ns); closing-7, with buf_1 in the placement-stage repairs, reached
+  -0.013 ns. Keeping it out has not paid for itself so far.
+- `drc` on closing-9's database failed only on the pending pSD.b row, which
+  found nothing and is now taken out; `signoff` has not been run again on
+  that database with the row gone.
 - Release 1.0 waits for a run that gives SIGNOFF PASS; `signoff run
   --release` has not been run.
 
@@ -160,7 +147,7 @@ lock,design,bench,mutants,coverage` followed by the unit benches (code, link
 side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test and `signoff run --early`.
-From a clean clone it took 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
+From a clean clone with an empty HOME it took 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
 minutes at 88d2b55, 1507cde and 3d4d117, each beside a flow run, 14 minutes
 at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at earlier commits
 with flow runs beside them.
