@@ -124,13 +124,27 @@ with RSZ-0074 on ``u_core.u_cache.next_fill_line[18]`` once
 the whole-design ratio is too small to account for the 0.16 to 0.19 ns. It
 is not in the flow.
 
+Trial eco-no-swap: the flow's ECO round with ``-skip_pin_swap`` on the
+setup repair, run as a fifth round on closing-9's fourth-round database on
+8 threads (commit dd75da9 with that one change). repair_timing stopped at
+once with RSZ-0074 on ``net5939`` (a placement-stage fanout net whose
+global route reached 1 of its 4 pins) and changed nothing, so the round
+says nothing of pin swapping. Its routing still took the wires off the 140
+nets that tie two pins of one macro and the 53 wide-rule clock trunks and
+routed them again: 0 markers, and -0.117 ns on the new extraction, as
+before. Routing those nets afresh, with nothing else changed, takes
+nothing off the worst slack; the rounds' loss comes with the changes that
+the session credits.
+
 Open
 ----
 
-* Setup, at -0.117 ns. Next: take pin swapping out of the ECO's
-  repair_timing, and time each round's changed nets on parasitics that
-  match the extraction (or route and extract them within the round),
-  judged by the session's figure against the routed round's extraction.
+* Setup, at -0.117 ns. Next: find why the incremental global route leaves
+  nets that reach only some of their pins (RSZ-0074 in closing-8,
+  closing-9's trials and eco-margin), so that the repair can run without
+  pin swapping; time each round's changed nets on parasitics that match
+  the extraction (or route and extract them within the round), judged by
+  the session's figure against the routed round's extraction.
 * Run ``closing-7``'s -0.013 ns had buf_1 in the placement-stage repairs;
   with buf_1 out (closing-8, closing-9) the first round's routing loses
   more, so keeping buf_1 out has not paid for itself.

@@ -105,11 +105,15 @@ Open:
   the routed result did not keep, and the global-route estimate reads the
   whole design 0.28 ns better than its extraction
   (`runs/closing-9.rst`). The likely cause is that the repair times the
-  nets it touches, pin swaps included, on that estimate; next, the ECO
-  without pin swapping and with its changed nets timed on parasitics that
-  match the extraction. Scaling the estimate's layer capacitance to the
-  extraction in the session (trial eco-calibrated) stopped the session
-  with RSZ-0074 and is not in the flow.
+  nets it touches, pin swaps included, on that estimate. A round that
+  changed nothing but routed the 140 macro-tie nets and 53 clock trunks
+  afresh (trial eco-no-swap) kept -0.117 ns, so that rerouting takes
+  nothing off. Without pin swapping (same trial), and with the estimate's
+  layer capacitance scaled to the extraction (trial eco-calibrated), the
+  session stopped with RSZ-0074, a net whose incremental global route
+  reaches only some of its pins; neither is in the flow. Next: the cause
+  of those incomplete routes, then changed nets timed on parasitics that
+  match the extraction.
 - `sg13g2_buf_1` out of every repair stage (closing-8, closing-9) gave
   -0.100 ns at global routing against closing-5's -0.009 ns and a first
   ECO round that read -0.611 ns (closing-8 at its 0.15 ns margin:
