@@ -22,8 +22,11 @@ pending row (setup -0.117 ns at the slow corner in ``func`` and ``mbist``,
 pending row for the pSD.b marker of runs ``closing-5`` and ``closing-7``
 found nothing under it: the fill cell that ``flow/finish.tcl`` puts back
 from commit ccef0d8 cleared it on the full die with seal ring and fill. The
-row is taken out of ``signoff/pending``, so that the next sign-off of this
-database reads ``drc`` as passed; that has not been run.
+row is taken out of ``signoff/pending`` in commit dd75da9, which changes no
+input of any flow stage. ``signoff run`` in full on the same database from
+a checkout of dd75da9 (``-j 8``, 40 min) then gave **SIGNOFF OPEN**: 29
+classes passed, ``drc`` among them, and ``slack`` open with the same
+figures.
 
 .. image:: closing-9.png
 

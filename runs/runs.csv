@@ -48,3 +48,4 @@ closing-8,2026-12-22,bd6fc22,eco_3,-0.145,-0.436,0.051,0,0 (router),,,make signo
 closing-9,2026-12-22,875bfa7,final,-0.117,-0.878,0.052,0,0,1263570,56.7,make signoff and make views on 12 threads from an empty build folder at one commit; buf_1 out of every repair and a 0.05 ns ECO setup margin; ECO rounds -0.611/-0.202/-0.117/-0.117 ns after sessions at +0.03 to +0.05 ns; SIGNOFF FAIL: 27 passed; drc failed only on the pending pSD.b row with nothing under it (row removed); slack open; skew 0.527/0.304 ns; drop 10.27/10.64 mV; runs/closing-9.rst
 eco-calibrated,2026-12-22,875bfa7 (by hand),eco_5,,,,,,,,trial: ECO round on closing-9's fourth-round database with each corner's layer capacitance scaled to the extraction (1.069 slow / 0.840 fast); stopped in repair_design with RSZ-0074; not in the flow; runs/closing-9.rst
 eco-no-swap,2026-12-22,dd75da9 (by hand),eco_5,-0.117,,0.052,0,0,,,trial: ECO round with -skip_pin_swap on closing-9's fourth-round database on 8 threads; repair_timing stopped at once with RSZ-0074 and changed nothing; rerouting 140 macro-tie nets and 53 clock trunks alone left 0 markers and -0.117 ns; runs/closing-9.rst
+closing-9-signoff,2026-12-22,dd75da9,signoff,-0.117,-0.878,0.052,0,0,1263570,56.7,signoff run in full (-j 8) on closing-9's database with the pSD.b row out of signoff/pending; SIGNOFF OPEN: 29 passed; open: slack; runs/closing-9.rst

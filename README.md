@@ -27,11 +27,13 @@ the code in [doc/ecc.rst](doc/ecc.rst), the review tables in
 ## Targets and results
 
 The design is **not signed off**, and no release has been made: `signoff`
-gives SIGNOFF FAIL on run closing-9. One class is open, `slack` (setup
--0.117 ns at the slow corner in `func` and `mbist`, 13 of 20,851
-endpoints); `drc` failed only because its pending row for the pSD.b marker
-of runs closing-5 and closing-7 found nothing under it, and that row is now
-taken out; the other 27 classes pass.
+gives SIGNOFF OPEN on run closing-9's database at commit dd75da9, with 29
+classes passed and one open, `slack` (setup -0.117 ns at the slow corner
+in `func` and `mbist`, 13 of 20,851 endpoints, in `signoff/pending`). The
+run's own sign-off at 875bfa7 gave SIGNOFF FAIL with the same figures,
+where `drc` failed only because its pending row for the pSD.b marker of
+runs closing-5 and closing-7 found nothing under it; dd75da9 takes that row
+out, and changes no input of any flow stage.
 
 Run closing-9 (`runs/closing-9.rst`) gives the figures: `make signoff`
 followed by `make views`, in a clean checkout of commit 875bfa7 on an empty
@@ -62,7 +64,7 @@ records and documents only. Earlier runs' sign-offs are in their records
 | Detailed routing, antennas | no markers | 1 marker after detailed routing (a Metal5 short with VDD), repaired by the first ECO round's routing; 0 after each of the four ECO rounds; sign-off `routing` finds no short and antennas pass (closing-2: 2 Metal5 shorts) | closing-9 |
 | Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.27 mV (VDD) and 10.64 mV (VSS) at cell pins, 9.06 and 7.71 mV at the macros' pins (estimate, typical-only SRAM power), from the workload's 139.64 mW; sign-off `ir`: 8.42 mV (0.70%) VDD, 8.67 mV (0.72%) VSS | closing-9 |
 | LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes; closing-2: 1 short) | closing-9 |
-| DRC | clean | sign-off `drc` on the full GDS with seal ring and fill: no marker counted; the pSD.b marker of closing-5 and closing-7 is gone (fill cell put back, commit ccef0d8), and the class failed only on its pending row, since taken out; 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | closing-9 |
+| DRC | clean | sign-off `drc` passes on the full GDS with seal ring and fill (sign-off at dd75da9): no marker counted; the pSD.b marker of closing-5 and closing-7 is gone (fill cell put back, commit ccef0d8); 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | closing-9 |
 | Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro (the stuck-cell copy that must fail T1 alone is `make check-mbist-test`, last run on closing-7); no control output X or Z after reset, on the synthesized and the final netlist | closing-9 |
 | Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | closing-9 |
 | Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | closing-9 |
@@ -119,9 +121,6 @@ Open:
   ECO round that read -0.611 ns (closing-8 at its 0.15 ns margin:
   -0.295 ns); closing-7, with buf_1 in the placement-stage repairs, reached
   -0.013 ns. Keeping it out has not paid for itself so far.
-- `drc` on closing-9's database failed only on the pending pSD.b row, which
-  found nothing and is now taken out; `signoff` has not been run again on
-  that database with the row gone.
 - Release 1.0 waits for a run that gives SIGNOFF PASS; `signoff run
   --release` has not been run.
 
