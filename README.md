@@ -65,7 +65,7 @@ records and documents only. Earlier runs' sign-offs are in their records
 | Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.27 mV (VDD) and 10.64 mV (VSS) at cell pins, 9.06 and 7.71 mV at the macros' pins (estimate, typical-only SRAM power), from the workload's 139.64 mW; sign-off `ir`: 8.42 mV (0.70%) VDD, 8.67 mV (0.72%) VSS | closing-9 |
 | LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes; closing-2: 1 short) | closing-9 |
 | DRC | clean | sign-off `drc` passes on the full GDS with seal ring and fill (sign-off at dd75da9): no marker counted; the pSD.b marker of closing-5 and closing-7 is gone (fill cell put back, commit ccef0d8); 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | closing-9 |
-| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro (the stuck-cell copy that must fail T1 alone is `make check-mbist-test`, last run on closing-7); no control output X or Z after reset, on the synthesized and the final netlist | closing-9 |
+| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro, and a copy with one T1 cell stuck at 1 fails T1 alone (`make check-mbist-test` on closing-9's database, at 875bfa7); no control output X or Z after reset, on the synthesized and the final netlist | closing-9 |
 | Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | closing-9 |
 | Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | closing-9 |
 | Protocol models | no error within 5 minutes each | protocol 2.7 M states, pipeline 30.2 M states, both clean | `make model` |
