@@ -37,16 +37,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # (flow/common.tcl)
 set_dont_use [concat $dont_use $repair_dont_use]
 
-# Margins over the extracted wires, for the rerouted nets
-# The changed nets are timed on their global routes here and are routed in
-# detail afterwards.
+# Margins over the extracted wires
 # Run closing-7's rounds ended their sessions at +0.024, +0.042 and +0.054 ns
 # with a setup margin of 0.05 ns, and their extracted wires then read
-# -0.121, -0.000 and -0.013 ns: routing the changed nets and the wide-rule
-# clock trunks afresh took 0.04 to 0.15 ns off. Run closing-8 took a margin
-# of 0.15 ns together with buf_1 kept out, and its rounds lost 0.30 to 0.45 ns
-# in routing, each on more changed nets. The margin is back at closing-7's
-# 0.05 ns with buf_1 still kept out, so that the two changes are judged apart.
+# -0.121, -0.000 and -0.013 ns; run closing-8's, with a 0.15 ns margin, lost
+# 0.30 to 0.45 ns. Both repaired with pin swaps and buffering, which the
+# session cannot time on the extracted wires (see the setup repair below).
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
@@ -143,23 +139,32 @@ repair_design
 source flow/eco_drv.tcl
 buffer_macro_pin_slews
 buffer_load_violators
-# Repair setup; if the repair stops on a net whose global route does not
-# reach all its pins, keep what it has done and go on
-# With a 0.15 ns margin on closing-7's database (trial eco-margin),
-# repair_timing stopped with RSZ-0074 on a fanout net of the placement
-# stage whose global route reached 1 of its 8 pins, after it had taken the
-# worst slack from -0.013 to +0.049 ns; run closing-8's fourth round
-# stopped the same way on a 3-pin net at -0.145 ns. Holding the net and its driver with
-# set_dont_touch did not keep the repair off it, nor did repairing without
-# buffering, nor taking a load off the net and putting it back so that the
-# incremental router would route it again: each repair stopped there anew.
-if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100} message]} {
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  puts "eco: repair_timing stopped with RSZ-0074; its changes so far are kept"
+# Repair setup by sizing alone, timed on the extracted wires
+# A resized cell keeps its nets' extracted wires in the timer, so the
+# session times the change as routing will give it. The other moves do not:
+# a pin swap leaves each net's extracted network on the pin that it no
+# longer drives, and a new buffer's nets have no wires at all. With those
+# moves, run closing-9's fourth round changed only 14 pin swaps, read
+# +0.029 ns in its session and -0.117 ns on its extraction, as before it.
+# On a routed database repair_timing would also set the parasitics source to
+# detailed routing, under which every touched net is timed on its global
+# route instead (optimistic against the extraction, and stopped by RSZ-0074
+# wherever a net's guides reach only some of its pins). The routed state is
+# therefore reported as false to repair_timing, which then keeps the
+# extracted wires on every net.
+# Trial p1 (runs/closing-10.rst) on run closing-10's global-route database,
+# with the global route's own parasitics written as SPEF at 1.5 times their
+# capacitance: sizing alone took -1.977 ns to -0.121 ns, 458 cells, and no
+# net kept its pins yet changed its wires in the timer.
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
 }
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
+rename design_is_routed {}
+rename eco_design_is_routed design_is_routed
 # Legalize only the new and resized cells
 # With every cell free, legalizing 168 resized and 204 new cells moved 1,252
 # others, and the detailed router then stalled at about 920 markers on the
