@@ -261,7 +261,7 @@ finding is closed.
        (setup, then hold) on the routes' parasitics with incremental global
        routing, in the session of the global route, with the macros'
        routing views timed from run-time copies of their Liberty.
-     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back. The hold repair had set the delay that the tag macros' 0.454 ns input hold needs right after the P0 registers, on branches their setup paths share (``closing-4``: -1.389 ns on extracted wires before the ECO); ``flow/hold_pins.tcl`` (commit 3d4d117) puts it on each macro pin's own branch ahead of every hold repair, and trial ``hold-pins`` read -0.009 ns after repair on the global routes (``runs/closing-4.rst``). Run ``closing-5`` read -0.009 ns after repair on the global routes and -1.296 ns on the extracted wires before the ECO; ``flow/eco_drv.tcl`` (commit 56efc3c) buffers the macro input pins that the routed wires leave slow, which repair_design's estimate does not see (trial ``pin-slew``, ``runs/pin-slew-trial.rst``). Sign-off of ``closing-5`` after two ECO rounds: hold met at every corner, no slew or load miss, setup -0.121 ns on 4 endpoints. Third and fourth rounds (``closing-6``, ``closing-7``): -0.000 ns, then -0.013 ns on 1 endpoint (flow timing), each round's session ending near its 0.05 ns margin and its routing taking 0.04 to 0.15 ns off elsewhere. Open: setup, with size-1 fanout buffers of the placement stage's repair on every worst path since ``closing-4``. Run ``closing-8`` (``runs/closing-8.rst``, one commit, bd6fc22) kept ``sg13g2_buf_1`` out of every repair and gave each ECO round a 0.15 ns margin: -0.100 ns after repair on the global routes, then -0.295, -0.161 and -0.145 ns after ECO rounds one to three, each round's routing taking 0.30 to 0.45 ns off its session's +0.15 ns; its fourth round stopped with RSZ-0074 (a net whose global route reached 1 of its 3 pins), which commit 20b6e4d now gets past. Run ``closing-9`` (``runs/closing-9.rst``, one commit, 875bfa7) kept buf_1 out with the margin back at 0.05 ns: -0.611, -0.202, -0.117 and -0.117 ns after rounds one to four, each after a session at +0.03 to +0.05 ns; sign-off -0.117 ns on 13 endpoints. In its third round the session's repair_timing moved two paths whose cells it did not change by 0.16 to 0.19 ns, which the routed result did not keep, and the global-route estimate read the whole database 0.28 ns better than its extraction: the likely cause is that the repair times the nets it touches, pin swaps included, on that estimate. Open.
+     - Run ``closing-2``. The ECO stage (``flow/eco.tcl`` and the scripts it calls) repairs the routed, extracted database at both corners on 8 threads, with clock-slew and output-pad edits planned first: setup at sign-off went from -1.318 ns (``column-east``, the same routed database) to -0.366 ns, TNS from -209 to -3.4 ns, with hold -0.092 ns at the fast corner. Open: the ECO session times its new nets without extraction and read +0.051 ns, so the stage now runs two rounds, each from a fresh extraction (commit 37256b5); trial ``eco-2`` on ``closing-2``'s database met hold at both corners (+0.032 ns) and took setup to -0.296 ns, every remaining miss on the T2 row register nets that repair cannot buffer (RSZ-0075). The routing session still reads -0.043 ns against -0.816 ns on the saved routes. Each global_route call sets the router's allow-congestion flag afresh, and the incremental route's end had cleared it, so repair_antennas stopped with GRT-0232 in run ``closing-3``; every incremental call and repair_antennas now carry it (commit 53405d0). Opening the incremental windows ahead of the repairs instead gave -2.199 ns (``closing-3`` at 20dc3bd) and was taken back. The hold repair had set the delay that the tag macros' 0.454 ns input hold needs right after the P0 registers, on branches their setup paths share (``closing-4``: -1.389 ns on extracted wires before the ECO); ``flow/hold_pins.tcl`` (commit 3d4d117) puts it on each macro pin's own branch ahead of every hold repair, and trial ``hold-pins`` read -0.009 ns after repair on the global routes (``runs/closing-4.rst``). Run ``closing-5`` read -0.009 ns after repair on the global routes and -1.296 ns on the extracted wires before the ECO; ``flow/eco_drv.tcl`` (commit 56efc3c) buffers the macro input pins that the routed wires leave slow, which repair_design's estimate does not see (trial ``pin-slew``, ``runs/pin-slew-trial.rst``). Sign-off of ``closing-5`` after two ECO rounds: hold met at every corner, no slew or load miss, setup -0.121 ns on 4 endpoints. Third and fourth rounds (``closing-6``, ``closing-7``): -0.000 ns, then -0.013 ns on 1 endpoint (flow timing), each round's session ending near its 0.05 ns margin and its routing taking 0.04 to 0.15 ns off elsewhere. Open: setup, with size-1 fanout buffers of the placement stage's repair on every worst path since ``closing-4``. Run ``closing-8`` (``runs/closing-8.rst``, one commit, bd6fc22) kept ``sg13g2_buf_1`` out of every repair and gave each ECO round a 0.15 ns margin: -0.100 ns after repair on the global routes, then -0.295, -0.161 and -0.145 ns after ECO rounds one to three, each round's routing taking 0.30 to 0.45 ns off its session's +0.15 ns; its fourth round stopped with RSZ-0074 (a net whose global route reached 1 of its 3 pins), which commit 20b6e4d now gets past. Run ``closing-9`` (``runs/closing-9.rst``, one commit, 875bfa7) kept buf_1 out with the margin back at 0.05 ns: -0.611, -0.202, -0.117 and -0.117 ns after rounds one to four, each after a session at +0.03 to +0.05 ns; sign-off -0.117 ns on 13 endpoints. In its third round the session's repair_timing moved two paths whose cells it did not change by 0.16 to 0.19 ns, which the routed result did not keep, and the global-route estimate read the whole database 0.28 ns better than its extraction: the likely cause is that the repair times the nets it touches, pin swaps included, on that estimate. Trial ``p1`` (``runs/closing-10.rst``) showed the mechanism: in the ECO session the extracted networks stay on the nets, and a pin swap leaves each net's network on the pin it no longer drives, so that the timer reads the swapped nets' loads wrongly (121 swaps credited 0.16 ns that sizing alone did not give); on a routed database repair_timing also switches to the global routes for every net it touches, which is where RSZ-0074 came from. Commit 3ed0811 repairs setup in each ECO round by sizing alone, with the extracted wires kept on every net. Run ``closing-10`` (``runs/closing-10.rst``; stages through detailed routing the same as ``closing-9``'s): -0.311, -0.042 and +0.025 ns after rounds one to three, each round from the second on within 0.1 ns of its session, and +0.079 ns on the final database (flow timing, slow corner, ``func`` and ``mbist``). Sign-off of ``closing-10`` gives SIGNOFF PASS, ``slack`` among 29 classes passed (setup +0.0788 ns). Closed.
    * - F3
      - serious
      - Core skew read 0.556 ns at the tree stage and 1.382 ns slow on the
@@ -316,7 +316,7 @@ finding is closed.
        read other port budgets than sign-off.
      - The closing ``make signoff`` runs from one commit in a clean work
        tree, named in ``runs/`` and the README.
-     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again. Runs ``closing-5`` to ``closing-7`` moved the checkout at stage boundaries (0ec4d44, 56efc3c, 01f8da3, e22c178), each move changing only files that no earlier stage reads, and make, which stamps each stage by its inputs' content, redid none of the earlier stages; the records say so. A ``make signoff`` of e22c178 from an empty build folder has not been run. Run ``closing-8`` ran from one commit (bd6fc22) on an empty build folder through three ECO rounds and stopped in the fourth, before sign-off. Run ``closing-9``: ``make signoff`` and ``make views`` in a clean checkout of commit 875bfa7 on an empty build folder, every stage through sign-off and the views from that commit (``runs/closing-9.rst``, named in the README). Closed for that run.
+     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again. Runs ``closing-5`` to ``closing-7`` moved the checkout at stage boundaries (0ec4d44, 56efc3c, 01f8da3, e22c178), each move changing only files that no earlier stage reads, and make, which stamps each stage by its inputs' content, redid none of the earlier stages; the records say so. A ``make signoff`` of e22c178 from an empty build folder has not been run. Run ``closing-8`` ran from one commit (bd6fc22) on an empty build folder through three ECO rounds and stopped in the fourth, before sign-off. Run ``closing-9``: ``make signoff`` and ``make views`` in a clean checkout of commit 875bfa7 on an empty build folder, every stage through sign-off and the views from that commit (``runs/closing-9.rst``, named in the README). Closed for that run. Run ``closing-10`` ran in one clean checkout on an empty build folder, built through detailed routing at a47ebe5, through the ECO at 3ed0811 and through sign-off and the views at 7400515; each move changed no input of a stage already built, and make redid none (``runs/closing-10.rst``). It is not a run of one commit from start to end; the release run must be.
    * - F9
      - moderate
      - 4 of 30 and 2 of 20 mutants survived with no record of which.

@@ -280,22 +280,28 @@ hold delay cells and four ECO rounds; its maps are drawn beside
 ``closing-2``'s on one scale in ``runs/closing-7-ir-VDD.png`` and
 ``runs/closing-7-ir-VSS.png``:
 
-========================== ============ =============== ============= =============
-Figure at 1.25 times power ``final-2``  ``column-east`` ``closing-2`` ``closing-7``
-========================== ============ =============== ============= =============
-Workload power             141.19 mW    138.62 mW       138.74 mW     139.09 mW
-VDD, cell pins             10.58 mV     10.25 mV        10.27 mV      10.26 mV
-VDD, macro pins (estimate) 9.51 mV (T2) 9.04 mV (T2)    9.05 mV (T2)  9.04 mV (T2)
-VSS, cell pins             9.85 mV      10.10 mV        10.11 mV      10.14 mV
-VSS, macro pins (estimate) 8.14 mV (T2) 7.66 mV (T1)    7.67 mV (T1)  7.68 mV (T1)
-========================== ============ =============== ============= =============
+========================== ============ =============== ============= ============= ==============
+Figure at 1.25 times power ``final-2``  ``column-east`` ``closing-2`` ``closing-7`` ``closing-10``
+========================== ============ =============== ============= ============= ==============
+Workload power             141.19 mW    138.62 mW       138.74 mW     139.09 mW     139.65 mW
+VDD, cell pins             10.58 mV     10.25 mV        10.27 mV      10.26 mV      10.27 mV
+VDD, macro pins (estimate) 9.51 mV (T2) 9.04 mV (T2)    9.05 mV (T2)  9.04 mV (T2)  9.06 mV (T2)
+VSS, cell pins             9.85 mV      10.10 mV        10.11 mV      10.14 mV      10.66 mV
+VSS, macro pins (estimate) 8.14 mV (T2) 7.66 mV (T1)    7.67 mV (T1)  7.68 mV (T1)  7.71 mV (T1)
+========================== ============ =============== ============= ============= ==============
 
 In ``closing-2`` 99.6% of the cell pins take the workload's activity
 (194,691 of 195,481), and sign-off's own ``ir`` check, at its own power
 figure with six feed points a net, reads 8.43 mV (0.70%) on VDD and
 8.24 mV (0.69%) on VSS. In ``closing-7`` 99.6% take it (197,719 of
 198,510), and sign-off's ``ir`` reads 8.41 mV (0.70%) on VDD and 8.27 mV
-(0.69%) on VSS.
+(0.69%) on VSS. In ``closing-10``, the latest closing run (the same floorplan,
+grid and pads, with its own ECO rounds), 99.6% take it (198,253 of
+199,044), and sign-off's ``ir`` reads 8.42 mV (0.70%) on VDD and 8.69 mV
+(0.72%) on VSS. Its maps were drawn by the
+check but are not committed: the drop folders of ``final-2`` and
+``closing-2``, which a side-by-side map needs, were not on the machine that
+ran it, so the maps above stay those of ``closing-7``.
 
 ``closing-7``'s hot spots lie where ``closing-2``'s do, in the logic west
 of the tag column, 720 to 1,120 um from the nearest pad, and draw their

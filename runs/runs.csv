@@ -49,3 +49,6 @@ closing-9,2026-12-22,875bfa7,final,-0.117,-0.878,0.052,0,0,1263570,56.7,make sig
 eco-calibrated,2026-12-22,875bfa7 (by hand),eco_5,,,,,,,,trial: ECO round on closing-9's fourth-round database with each corner's layer capacitance scaled to the extraction (1.069 slow / 0.840 fast); stopped in repair_design with RSZ-0074; not in the flow; runs/closing-9.rst
 eco-no-swap,2026-12-22,dd75da9 (by hand),eco_5,-0.117,,0.052,0,0,,,trial: ECO round with -skip_pin_swap on closing-9's fourth-round database on 8 threads; repair_timing stopped at once with RSZ-0074 and changed nothing; rerouting 140 macro-tie nets and 53 clock trunks alone left 0 markers and -0.117 ns; runs/closing-9.rst
 closing-9-signoff,2026-12-22,dd75da9,signoff,-0.117,-0.878,0.052,0,0,1263570,56.7,signoff run in full (-j 8) on closing-9's database with the pSD.b row out of signoff/pending; SIGNOFF OPEN: 29 passed; open: slack; runs/closing-9.rst
+p1,2026-12-22,a47ebe5 (by hand),groute,-0.121,-0.358,,0,,,,trial: the ECO session with probes on closing-10's global-route database with its own routes' parasitics as SPEF at 1.5 times their capacitance; repair with pin swaps -1.977 to +0.040 ns (389 sized up; 121 pin swaps; 235 swapped nets changed their wire capacitance in the timer); sizing alone to -0.121 ns (458 sized up; no net's wires changed); session only; runs/closing-10.rst
+t2,2026-12-22,3ed0811 (by hand),eco_1,0.057,0.000,,,,,,trial: closing-10's first ECO session with the 43 nets changed by repair_design and the slew and load buffers estimated on Steiner trees at 1.3 times the platform's wire RC; the new fanout buffer's arc got no delay in the timer and the session still read +0.057 ns; not in the flow; runs/closing-10.rst
+closing-10,2026-12-22,7400515 (flow files of 3ed0811),final,0.079,0.000,0.051,0,0,1264010,56.7,clean checkout on an empty build folder on 12 threads; built through detailed routing at a47ebe5 (same as closing-9) then ECO at 3ed0811 (setup repair by sizing alone on extracted wires) and sign-off at 7400515; ECO rounds -0.311/-0.042/+0.025/+0.079 ns; SIGNOFF PASS: 29 passed; skew 0.562/0.346 ns; drop 10.27/10.66 mV; runs/closing-10.rst

@@ -11,7 +11,7 @@ corrected words in idle cycles, an error manager retires failing ways,
 control and configuration flops are triplicated, and an SPI port gives access
 to configuration, counters, error injection and memory BIST.
 
-![Chip after four timing ECO rounds, fill cells and metal fill, run closing-9](runs/closing-9.png)
+![Chip after four timing ECO rounds, fill cells and metal fill, run closing-10](runs/closing-10.png)
 
 The interface (pins, flits, registers, collisions, resets) is in
 [doc/interface.rst](doc/interface.rst), the structure, clocks, floorplan,
@@ -26,103 +26,93 @@ the code in [doc/ecc.rst](doc/ecc.rst), the review tables in
 
 ## Targets and results
 
-The design is **not signed off**, and no release has been made: `signoff`
-gives SIGNOFF OPEN on run closing-9's database at commit dd75da9, with 29
-classes passed and one open, `slack` (setup -0.117 ns at the slow corner
-in `func` and `mbist`, 13 of 20,851 endpoints, in `signoff/pending`). The
-run's own sign-off at 875bfa7 gave SIGNOFF FAIL with the same figures,
-where `drc` failed only because its pending row for the pSD.b marker of
-runs closing-5 and closing-7 found nothing under it; dd75da9 takes that row
-out, and changes no input of any flow stage.
+`signoff` gives **SIGNOFF PASS** on run closing-10's database at commit
+7400515: 29 classes passed, none open, in `func`, `shift` and `mbist` at
+the slow, typical and fast corners (setup +0.0788 ns, hold +0.0506 ns).
+The design is not yet released: release 1.0 waits for a `make signoff` of
+one commit from start to end and `signoff run --release` (see Open).
 
-Run closing-9 (`runs/closing-9.rst`) gives the figures: `make signoff`
-followed by `make views`, in a clean checkout of commit 875bfa7 on an empty
-build folder, pinned at 12 threads, with no stage taken from another
-commit. "Sign-off" figures are `signoff run` in full on its database
+Run closing-10 (`runs/closing-10.rst`) gives the figures: a clean checkout
+on an empty build folder, pinned at 12 threads, built through detailed
+routing at commit a47ebe5, through the ECO rounds at 3ed0811 and through
+sign-off and the views at 7400515; each move of the checkout changed no
+input of a stage already built, and make, which stamps each stage by its
+inputs' content, redid none. Every stage's inputs are those of 7400515.
+"Sign-off" figures are `signoff run` in full on its database
 (`runs/signoff.csv`); "flow" figures are the flow's own timing on
 extracted wires, one corner a session; "own check" figures come from
-`make own-checks` beside sign-off. The commits after 875bfa7 change
+`make own-checks` beside sign-off. The commits after 7400515 change
 records and documents only. Earlier runs' sign-offs are in their records
-(closing-7 reached -0.013 ns from stages built at four commits).
+(closing-9 at 875bfa7, from one commit on an empty build folder: SIGNOFF
+OPEN with setup -0.117 ns open).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 103 MHz (9.708 ns) | constrained at 9.708 ns in `func` and `mbist` | all |
-| Setup, slow corner | 0 at sign-off | sign-off: -0.117 ns in `func` and `mbist`, 13 of 20,851 endpoints, TNS -0.878 ns (closing-7: -0.0133 ns, 1 endpoint; closing-2: -0.366 ns, 29); flow: +2.247 ns fast, `shift` +0.302 ns slow | closing-9 |
-| Hold, every corner | 0 at sign-off | sign-off: met in every mode at every corner, +0.052 ns (flow: +0.193 ns slow, +0.052 ns fast; closing-2: -0.092 ns fast) | closing-9 |
-| Link pins against `rx_clk` and `tx_clk` | 0 | every input and output met at every corner (sign-off `slack`) | closing-9 |
-| Core skew | at most 0.6 ns | own check: 0.527 ns slow, 0.304 ns fast on extracted wires (closing-7: 0.592 and 0.317 ns); sign-off `clocks` passes | closing-9 |
-| Clock slew | at most 150 ps (typical) | no clock pin over (sign-off `clocks`); worst 0.120 ns at the typical corner in the last ECO round's plan (closing-2: 3 pins over, 188.7 ps) | closing-9 |
-| Slew and load, every corner | Liberty limits | no pin over its slew or load limit at any corner (sign-off `electrical`; closing-2: 26 over in slew, 5 in load); the 20 output pads face the board load, whose slew sign-off does not judge | closing-9 |
+| Setup, slow corner | 0 at sign-off | sign-off: met, +0.0788 ns in `func` and `mbist` (closing-9: -0.117 ns at 13 endpoints; closing-7: -0.0133 ns); flow: +0.079 ns slow, +2.247 ns fast, `shift` +0.302 ns slow | closing-10 |
+| Hold, every corner | 0 at sign-off | sign-off: met in every mode at every corner, +0.0506 ns (flow: +0.192 ns slow, +0.051 ns fast; closing-2: -0.092 ns fast) | closing-10 |
+| Link pins against `rx_clk` and `tx_clk` | 0 | every input and output met at every corner (sign-off `slack`) | closing-10 |
+| Core skew | at most 0.6 ns | own check: 0.562 ns slow, 0.346 ns fast on extracted wires (closing-9: 0.527 and 0.304 ns); sign-off `clocks` passes | closing-10 |
+| Clock slew | at most 150 ps (typical) | no clock pin over (sign-off `clocks`, worst 119.8 ps; closing-2: 3 pins over, 188.7 ps) | closing-10 |
+| Slew and load, every corner | Liberty limits | no pin over its slew or load limit at any corner (sign-off `electrical`; closing-2: 26 over in slew, 5 in load); the 20 output pads face the board load, whose slew sign-off does not judge | closing-10 |
 | Read-hit latency, request to response register | at most 8 core cycles | 6 cycles | core bench |
 | Scrub pass | 4,096/L idle cycles | 4,096 at L = 1 (2,048 at L = 2) | core bench |
 | Link busy, power-virus run | at least 95% | 100.0% | bench `test=workload` |
 | Cells | about 38,700 at L = 1 (the planned 31,000 corrected to the frozen RTL's count; sign-off limit 93,000) | 38,632 logic cells | final-2, column-east |
-| Utilization | 56% | 56.7% (1.264 mm2 of cells) on the final database (closing-7: 55.9%) | closing-9 |
-| Die and core | 2,946 um square die | die 2,946 um, core 2,268.00 um | closing-9 |
-| Global routing | no overflow | 0, 6.27 m of wire (closing-5: 6.18 m) | closing-9 |
-| Detailed routing, antennas | no markers | 1 marker after detailed routing (a Metal5 short with VDD), repaired by the first ECO round's routing; 0 after each of the four ECO rounds; sign-off `routing` finds no short and antennas pass (closing-2: 2 Metal5 shorts) | closing-9 |
-| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.27 mV (VDD) and 10.64 mV (VSS) at cell pins, 9.06 and 7.71 mV at the macros' pins (estimate, typical-only SRAM power), from the workload's 139.64 mW; sign-off `ir`: 8.42 mV (0.70%) VDD, 8.67 mV (0.72%) VSS | closing-9 |
-| LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes; closing-2: 1 short) | closing-9 |
-| DRC | clean | sign-off `drc` passes on the full GDS with seal ring and fill (sign-off at dd75da9): no marker counted; the pSD.b marker of closing-5 and closing-7 is gone (fill cell put back, commit ccef0d8); 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | closing-9 |
-| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro, and a copy with one T1 cell stuck at 1 fails T1 alone (`make check-mbist-test` on closing-9's database, at 875bfa7); no control output X or Z after reset, on the synthesized and the final netlist | closing-9 |
-| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | closing-9 |
-| Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | closing-9 |
+| Utilization | 56% | 56.7% (1.264 mm2 of cells) on the final database | closing-10 |
+| Die and core | 2,946 um square die | die 2,946 um, core 2,268.00 um; 67 of 67 pads on their planned sides | closing-10 |
+| Global routing | no overflow | 0, 6.27 m of wire (closing-5: 6.18 m) | closing-10 |
+| Detailed routing, antennas | no markers | 1 marker after detailed routing (a Metal5 short with VDD), repaired by the first ECO round's routing; 0 after each of the four ECO rounds; sign-off `routing` finds no short and antennas pass (closing-2: 2 Metal5 shorts) | closing-10 |
+| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.27 mV (VDD) and 10.66 mV (VSS) at cell pins, 9.06 and 7.71 mV at the macros' pins (estimate, typical-only SRAM power), from the workload's 139.65 mW; sign-off `ir`: 8.42 mV (0.70%) VDD, 8.69 mV (0.72%) VSS | closing-10 |
+| LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes; closing-2: 1 short) | closing-10 |
+| DRC | clean | sign-off `drc` passes on the full GDS with seal ring and fill: no marker counted (the pSD.b marker of closing-5 and closing-7 gone since closing-9); 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | closing-10 |
+| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro, and a copy with one T1 cell stuck at 1 fails T1 alone (`make check-mbist-test` on closing-10's database, at 7400515); no control output X or Z after reset, on the synthesized and the final netlist | closing-10 |
+| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | closing-10 |
+| Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | closing-10 |
 | Protocol models | no error within 5 minutes each | protocol 2.7 M states, pipeline 30.2 M states, both clean | `make model` |
 
 ## Status
 
 Closed: the floorplan without a north-south barrier (the tag column at the
 east end, derived in the specification), timing repair on the global routes
-and, by four ECO rounds, on the routed and extracted database, the nets and
-clock nets that go round a macro buffered at its corners
+and, by four ECO rounds, on the routed and extracted database, with setup
+repaired there by sizing alone so that the session times each change on the
+extracted wires (commit 3ed0811; run closing-10 met setup at sign-off), the
+nets and clock nets that go round a macro buffered at its corners
 (`flow/detour.tcl`), the tag macros' input hold delay on each pin's own
 branch (`flow/hold_pins.tcl`), the macro input pins and cells that only the
 routed wires leave over their limits (`flow/eco_drv.tcl`), wide-rule
 routing of the long clock trunks with no open net (checked on the extracted
 wires), core skew within 0.6 ns on extracted wires, clock slew, slew and
-load at every pin, hold at every corner, routing and LVS with no short
-(runs closing-5, closing-7 and closing-9), receive capture and scan-in
-hold, the transmit link pins at every corner, the DRC classes of run
-final-2 and the pSD.b marker of closing-5 and closing-7 (no marker counted
-on closing-9's full die), the static drop record with the macros' supply
-pins (`doc/ir.rst`, on closing-7's maps), MBIST on the final netlist with a
+load at every pin, hold at every corner, routing and LVS with no short,
+receive capture and scan-in hold, the transmit link pins at every corner,
+the DRC classes of run final-2 and the pSD.b marker of closing-5 and
+closing-7, the static drop record with the macros' supply pins
+(`doc/ir.rst`, on closing-7's maps), MBIST on the final netlist with a
 stuck cell that must fail, the hand-off views (`make views`, built in
-closing-9 from its own database; each corner's SPEF scaled as the flow's
+closing-10 from its own database; each corner's SPEF scaled as the flow's
 extraction is), the pinout, the integration notes, every surviving mutant
-listed, a closing `make signoff` from one commit on an empty build folder
-through sign-off and the views (closing-9 at 875bfa7, finding F8), and CI
-in 9 to 17 minutes from a clean clone (8.9 minutes at 875bfa7 on this
-machine, 15.5 minutes at 50ace41).
+listed, and CI in 9 to 20 minutes from a clean clone (15.7 minutes at
+7400515 and 19.4 minutes at 3ed0811 on this machine, beside the closing
+run; 8.9 minutes at 875bfa7 on the previous one).
 
 Open:
 
-- Setup at the slow corner: -0.117 ns at 13 endpoints in `func` and
-  `mbist` at sign-off of closing-9 (`signoff/pending`), worst from
-  `u_arbiter.u_p0` (copy 0, bit 40) to `u_arbiter.p0_tag_value[53]`. Each
-  ECO round's session ends at +0.03 to +0.05 ns, and the next extraction
-  reads 0.15 to 0.66 ns less: -0.611, -0.202, -0.117 and -0.117 ns after
-  rounds one to four. On paths whose cells a round did not change, the
-  session's repair_timing alone moved the slack by 0.16 to 0.19 ns, which
-  the routed result did not keep, and the global-route estimate reads the
-  whole design 0.28 ns better than its extraction
-  (`runs/closing-9.rst`). The likely cause is that the repair times the
-  nets it touches, pin swaps included, on that estimate. A round that
-  changed nothing but routed the 140 macro-tie nets and 53 clock trunks
-  afresh (trial eco-no-swap) kept -0.117 ns, so that rerouting takes
-  nothing off. Without pin swapping (same trial), and with the estimate's
-  layer capacitance scaled to the extraction (trial eco-calibrated), the
-  session stopped with RSZ-0074, a net whose incremental global route
-  reaches only some of its pins; neither is in the flow. Next: the cause
-  of those incomplete routes, then changed nets timed on parasitics that
-  match the extraction.
-- `sg13g2_buf_1` out of every repair stage (closing-8, closing-9) gave
-  -0.100 ns at global routing against closing-5's -0.009 ns and a first
-  ECO round that read -0.611 ns (closing-8 at its 0.15 ns margin:
-  -0.295 ns); closing-7, with buf_1 in the placement-stage repairs, reached
-  -0.013 ns. Keeping it out has not paid for itself so far.
-- Release 1.0 waits for a run that gives SIGNOFF PASS; `signoff run
-  --release` has not been run.
+- A `make signoff` of one commit from start to end on an empty build
+  folder, with the views, giving SIGNOFF PASS: closing-10 moved its
+  checkout twice between stages (each move changing no input of a stage
+  already built), so it is not that run. On this machine such a run takes
+  about six hours. Release 1.0 waits for it and for `signoff run
+  --release`, which has not been run.
+- The first ECO round's session still reads 0.37 ns better than its
+  routed result (closing-10: +0.057 ns, then -0.311 ns): a fanout buffer
+  that repair_design adds is timed with no wire on its output net and the
+  split net's whole extracted network on its input. Estimating the new
+  nets on their Steiner trees (trial t2) gave the right loads, but the
+  timer then gave the buffer's arc no delay; it is not in the flow. The
+  later rounds made up the loss.
+- The IR record's maps (`doc/ir.rst`) are closing-7's; closing-10's drop
+  figures are in the table above and in `doc/ir.rst`.
 
 The 32 falling-edge DDR registers sit 1.3 ns after the other link port
 registers behind the `rx_clk` pad's slower falling edge. They are listed as
@@ -150,7 +140,7 @@ lock,design,bench,mutants,coverage` followed by the unit benches (code, link
 side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test and `signoff run --early`.
-From a clean clone with an empty HOME it took 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
+From a clean clone with an empty HOME it took 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
 minutes at 88d2b55, 1507cde and 3d4d117, each beside a flow run, 14 minutes
 at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at earlier commits
 with flow runs beside them.
@@ -164,7 +154,7 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `make core-bench` | read-hit latency and scrub pass length from the core-level bench |
 | `make signoff` | every stage from a clean checkout to GDS, the timing at global route and on extracted wires, then `signoff run` in full with the own checks beside it (several hours, outside CI; `FLOW_THREADS` and `SIGNOFF_CORES` set the threads) |
-| `make stitch cts route eco finish gds` | the stages after placement, each on a copy of the one before; `route` balances the core clock tree on a global route of its own, then routes again and repairs; `eco` repairs timing, slew and clock-pin slew on the routed, extracted database in four rounds, each from a fresh extraction, buffers the macro input pins and cells that the routed wires leave over their limits, and routes the changed nets again |
+| `make stitch cts route eco finish gds` | the stages after placement, each on a copy of the one before; `route` balances the core clock tree on a global route of its own, then routes again and repairs; `eco` repairs slew, load and clock-pin slew on the routed, extracted database in four rounds, each from a fresh extraction, buffers the macro input pins and cells that the routed wires leave over their limits, repairs setup by sizing cells alone on the extracted wires and hold by delay buffers, and routes the changed nets again |
 | `make timing-repair timing-route timing-final` | timing of each mode, one corner a session, with core skew at global route |
 | `make own-checks` | utilization, core skew on extracted wires, scan shift, MBIST and reset on the final netlist, static drop, core bench |
 | `make check-drop-test`, `make check-mbist-test` | the drop and MBIST checks on bad inputs (a pad off the ring, a macro pin off the grid, a stuck SRAM cell) |
