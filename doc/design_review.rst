@@ -316,7 +316,7 @@ finding is closed.
        read other port budgets than sign-off.
      - The closing ``make signoff`` runs from one commit in a clean work
        tree, named in ``runs/`` and the README.
-     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again. Runs ``closing-5`` to ``closing-7`` moved the checkout at stage boundaries (0ec4d44, 56efc3c, 01f8da3, e22c178), each move changing only files that no earlier stage reads, and make, which stamps each stage by its inputs' content, redid none of the earlier stages; the records say so. A ``make signoff`` of e22c178 from an empty build folder has not been run. Run ``closing-8`` ran from one commit (bd6fc22) on an empty build folder through three ECO rounds and stopped in the fourth, before sign-off. Run ``closing-9``: ``make signoff`` and ``make views`` in a clean checkout of commit 875bfa7 on an empty build folder, every stage through sign-off and the views from that commit (``runs/closing-9.rst``, named in the README). Closed for that run. Run ``closing-10`` ran in one clean checkout on an empty build folder, built through detailed routing at a47ebe5, through the ECO at 3ed0811 and through sign-off and the views at 7400515; each move changed no input of a stage already built, and make redid none (``runs/closing-10.rst``). It is not a run of one commit from start to end; the release run must be.
+     - Run ``closing-2``: ``make signoff`` in a clean clone of commit c60565e on an empty build folder, every stage from that commit. Closed for that run; each later change to a stage's inputs needs such a run again. Runs ``closing-5`` to ``closing-7`` moved the checkout at stage boundaries (0ec4d44, 56efc3c, 01f8da3, e22c178), each move changing only files that no earlier stage reads, and make, which stamps each stage by its inputs' content, redid none of the earlier stages; the records say so. A ``make signoff`` of e22c178 from an empty build folder has not been run. Run ``closing-8`` ran from one commit (bd6fc22) on an empty build folder through three ECO rounds and stopped in the fourth, before sign-off. Run ``closing-9``: ``make signoff`` and ``make views`` in a clean checkout of commit 875bfa7 on an empty build folder, every stage through sign-off and the views from that commit (``runs/closing-9.rst``, named in the README). Closed for that run. Run ``closing-10`` ran in one clean checkout on an empty build folder, built through detailed routing at a47ebe5, through the ECO at 3ed0811 and through sign-off and the views at 7400515; each move changed no input of a stage already built, and make redid none (``runs/closing-10.rst``). It is not a run of one commit from start to end. Run ``release-1`` ran ``make signoff`` and ``make views`` of commit a2730a0 from start to end in a clean clone on an empty build folder, with nothing moving the checkout (``runs/release-1.rst``, named in the README as release 1.0), and gave SIGNOFF PASS in the full run and in ``signoff run --release``; its final database is byte for byte closing-10's. Closed by ``release-1``.
    * - F9
      - moderate
      - 4 of 30 and 2 of 20 mutants survived with no record of which.

@@ -280,15 +280,15 @@ hold delay cells and four ECO rounds; its maps are drawn beside
 ``closing-2``'s on one scale in ``runs/closing-7-ir-VDD.png`` and
 ``runs/closing-7-ir-VSS.png``:
 
-========================== ============ =============== ============= ============= ==============
-Figure at 1.25 times power ``final-2``  ``column-east`` ``closing-2`` ``closing-7`` ``closing-10``
-========================== ============ =============== ============= ============= ==============
-Workload power             141.19 mW    138.62 mW       138.74 mW     139.09 mW     139.65 mW
-VDD, cell pins             10.58 mV     10.25 mV        10.27 mV      10.26 mV      10.27 mV
-VDD, macro pins (estimate) 9.51 mV (T2) 9.04 mV (T2)    9.05 mV (T2)  9.04 mV (T2)  9.06 mV (T2)
-VSS, cell pins             9.85 mV      10.10 mV        10.11 mV      10.14 mV      10.66 mV
-VSS, macro pins (estimate) 8.14 mV (T2) 7.66 mV (T1)    7.67 mV (T1)  7.68 mV (T1)  7.71 mV (T1)
-========================== ============ =============== ============= ============= ==============
+========================== ============ =============== ============= ============= ============== ==============
+Figure at 1.25 times power ``final-2``  ``column-east`` ``closing-2`` ``closing-7`` ``closing-10`` ``release-1``
+========================== ============ =============== ============= ============= ============== ==============
+Workload power             141.19 mW    138.62 mW       138.74 mW     139.09 mW     139.65 mW      139.65 mW
+VDD, cell pins             10.58 mV     10.25 mV        10.27 mV      10.26 mV      10.27 mV       10.27 mV
+VDD, macro pins (estimate) 9.51 mV (T2) 9.04 mV (T2)    9.05 mV (T2)  9.04 mV (T2)  9.06 mV (T2)   9.06 mV (T2)
+VSS, cell pins             9.85 mV      10.10 mV        10.11 mV      10.14 mV      10.66 mV       10.66 mV
+VSS, macro pins (estimate) 8.14 mV (T2) 7.66 mV (T1)    7.67 mV (T1)  7.68 mV (T1)  7.71 mV (T1)   7.71 mV (T1)
+========================== ============ =============== ============= ============= ============== ==============
 
 In ``closing-2`` 99.6% of the cell pins take the workload's activity
 (194,691 of 195,481), and sign-off's own ``ir`` check, at its own power
@@ -298,10 +298,59 @@ figure with six feed points a net, reads 8.43 mV (0.70%) on VDD and
 (0.69%) on VSS. In ``closing-10``, the latest closing run (the same floorplan,
 grid and pads, with its own ECO rounds), 99.6% take it (198,253 of
 199,044), and sign-off's ``ir`` reads 8.42 mV (0.70%) on VDD and 8.69 mV
-(0.72%) on VSS. Its maps were drawn by the
-check but are not committed: the drop folders of ``final-2`` and
-``closing-2``, which a side-by-side map needs, were not on the machine that
-ran it, so the maps above stay those of ``closing-7``.
+(0.72%) on VSS. Run ``release-1``, the release run of commit a2730a0
+from one commit on an empty build folder, built the same final database
+as ``closing-10``, byte for byte, and gave the same figures; sign-off's
+``ir`` reads 8.42 mV and 8.69 mV again.
+
+The maps of the release beside those of the first routed run are
+``runs/release-1-ir-VDD.png`` and ``runs/release-1-ir-VSS.png``:
+
+.. image:: ../runs/release-1-ir-VDD.png
+
+.. image:: ../runs/release-1-ir-VSS.png
+
+The drop folders of ``final-2`` were not on the machine of the release
+run, so ``--compare`` could not draw the pair. Each panel was drawn by
+``flow/drop_map.py`` alone, at the same power factor and limit (1.25 and
+24 mV), whose colour scale runs from 0 to the limit on every map: the
+left panel is ``final-2``'s from ``runs/column-east-ir-VDD.png`` (and
+VSS), the right one ``release-1``'s, drawn from its drop folder with
+``--name release-1``, and the two are set side by side with ImageMagick:
+
+.. code-block:: text
+
+   python3 flow/drop_map.py --name release-1 --instances D/instances.txt \
+     D/drop_VDD.csv D/layout.txt VDD 1.2 1.25 24 release.png
+   convert runs/column-east-ir-VDD.png -crop 605x704+0+0 +repage left.png
+   convert left.png release.png +append -colors 64 runs/release-1-ir-VDD.png
+
+In ``final-2`` the hot spots lie round T2 in the middle of the core, where
+the tag row stood between the logic and the pads. In ``release-1`` the tag
+macros stand in a column at the east end, the logic fills the core west of
+it, and the hot spots lie in that logic, 650 to 1,120 um from the nearest
+feed point, with clock buffers and flip-flops drawing 82 to 97% of the
+power within 100 um of each:
+
+=== ==== ========= =========== =================================================
+Net Spot Drop      Power       Cells within 100 um, mostly of
+=== ==== ========= =========== =================================================
+VDD H1   10.27 mV  1.17 mW     ``u_pending_miss`` entries 7 and 0, ``u_arbiter.u_p0``
+VDD H2   9.99 mV   2.17 mW     ``u_scrubber.u_walk``, ``u_arbiter.u_p0``, ``u_mbist.u_march``
+VDD H3   9.50 mV   1.19 mW     ``u_lookup`` and its clock buffers, west of T1
+VDD H4   9.50 mV   2.40 mW     ``u_scrubber.u_held``, ``u_write_slots`` slots 3 and 1
+VSS H1   10.66 mV  1.52 mW     ``u_pending_miss`` entries 3, 5 and 0
+VSS H2   9.92 mV   1.30 mW     ``u_lookup.u_p1``, ``u_pending_miss`` entries 7 and 4
+VSS H3   8.70 mV   2.18 mW     ``u_arbiter.u_p0``, ``u_mode.u_control``, ``u_scrubber.u_held``
+=== ==== ========= =========== =================================================
+
+The current of each reaches the pads over the core's grid to the feed
+points in front of the supply pads, six a net (two on the south side, two
+on the north, one on the west and one on the east); the worst spots are
+those farthest from every pad, in the middle of the logic, not those with
+the most power. The worst cell figure is 0.31 mV under ``final-2``'s on
+VDD and 0.81 mV over it on VSS; the tag macros' pins read 0.45 mV (VDD)
+and 0.43 mV (VSS) less than in ``final-2``.
 
 ``closing-7``'s hot spots lie where ``closing-2``'s do, in the logic west
 of the tag column, 720 to 1,120 um from the nearest pad, and draw their

@@ -52,3 +52,5 @@ closing-9-signoff,2026-12-22,dd75da9,signoff,-0.117,-0.878,0.052,0,0,1263570,56.
 p1,2026-12-22,a47ebe5 (by hand),groute,-0.121,-0.358,,0,,,,trial: the ECO session with probes on closing-10's global-route database with its own routes' parasitics as SPEF at 1.5 times their capacitance; repair with pin swaps -1.977 to +0.040 ns (389 sized up; 121 pin swaps; 235 swapped nets changed their wire capacitance in the timer); sizing alone to -0.121 ns (458 sized up; no net's wires changed); session only; runs/closing-10.rst
 t2,2026-12-22,3ed0811 (by hand),eco_1,0.057,0.000,,,,,,trial: closing-10's first ECO session with the 43 nets changed by repair_design and the slew and load buffers estimated on Steiner trees at 1.3 times the platform's wire RC; the new fanout buffer's arc got no delay in the timer and the session still read +0.057 ns; not in the flow; runs/closing-10.rst
 closing-10,2026-12-22,7400515 (flow files of 3ed0811),final,0.079,0.000,0.051,0,0,1264010,56.7,clean checkout on an empty build folder on 12 threads; built through detailed routing at a47ebe5 (same as closing-9) then ECO at 3ed0811 (setup repair by sizing alone on extracted wires) and sign-off at 7400515; ECO rounds -0.311/-0.042/+0.025/+0.079 ns; SIGNOFF PASS: 29 passed; skew 0.562/0.346 ns; drop 10.27/10.66 mV; runs/closing-10.rst
+closing-10-release,2026-12-23,7400515,final,0.079,0.000,0.051,0,0,1264010,56.7,trial: signoff run --release on closing-10's final database in its checkout on 3 cores at low priority: SIGNOFF PASS with 30 passed (lock and record among them) in 5381 s; runs/release-1.rst
+release-1,2026-12-23,a2730a0,final,0.079,0.000,0.051,0,0,1264010,56.7,release 1.0: make signoff and make views of one commit from start to end in a clean clone on an empty build folder on 12 threads (6 h 07 min); final.def byte for byte closing-10's; SIGNOFF PASS full (28 passed; lock not applicable where the checkout lay; signoff lock passes) and --release (29 passed); skew 0.562/0.346 ns; drop 10.27/10.66 mV; strict antenna deck: 5 nets over 200 (3 over 220) open; runs/release-1.rst

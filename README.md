@@ -11,7 +11,7 @@ corrected words in idle cycles, an error manager retires failing ways,
 control and configuration flops are triplicated, and an SPI port gives access
 to configuration, counters, error injection and memory BIST.
 
-![Chip after four timing ECO rounds, fill cells and metal fill, run closing-10](runs/closing-10.png)
+![Chip after four timing ECO rounds, fill cells and metal fill, release 1.0 (runs release-1 and closing-10, the same database)](runs/closing-10.png)
 
 The interface (pins, flits, registers, collisions, resets) is in
 [doc/interface.rst](doc/interface.rst), the structure, clocks, floorplan,
@@ -26,49 +26,52 @@ the code in [doc/ecc.rst](doc/ecc.rst), the review tables in
 
 ## Targets and results
 
-`signoff` gives **SIGNOFF PASS** on run closing-10's database at commit
-7400515: 29 classes passed, none open, in `func`, `shift` and `mbist` at
-the slow, typical and fast corners (setup +0.0788 ns, hold +0.0506 ns).
-The design is not yet released: release 1.0 waits for a `make signoff` of
-one commit from start to end and `signoff run --release` (see Open).
+Release 1.0 is commit a2730a0. Run release-1 (`runs/release-1.rst`) made
+it from that one commit, from start to end: `make signoff` and `make views`
+in a clean clone on an empty build folder, pinned at 12 threads, with
+nothing moving the checkout while it ran. `signoff` gives **SIGNOFF PASS**
+on its database, in the full run (28 classes passed, none open; the lock check had nothing to compare where the checkout lay, and `signoff lock` passes on a2730a0) and in `signoff run
+--release` (29 passed, `record` among them), in `func`, `shift` and `mbist` at the slow,
+typical and fast corners (setup +0.0788 ns, hold +0.0506 ns). The design is
+signed off and released as 1.0, with the open items listed under Status. The commits after a2730a0 change records and
+documents only.
 
-Run closing-10 (`runs/closing-10.rst`) gives the figures: a clean checkout
-on an empty build folder, pinned at 12 threads, built through detailed
-routing at commit a47ebe5, through the ECO rounds at 3ed0811 and through
-sign-off and the views at 7400515; each move of the checkout changed no
-input of a stage already built, and make, which stamps each stage by its
-inputs' content, redid none. Every stage's inputs are those of 7400515.
-"Sign-off" figures are `signoff run` in full on its database
-(`runs/signoff.csv`); "flow" figures are the flow's own timing on
+Run release-1 gives the figures below. Its final database is the one of
+run closing-10 (`runs/closing-10.rst`), which built the same flow files
+with its checkout moved twice between stages: `final.def` is byte for
+byte the same, the extraction differs only in its date line, and every
+stage's figures, sign-off's included, are equal, as a run pinned at one
+thread count should give; the layout picture above is closing-10's and
+release-1's alike. "Sign-off" figures are `signoff run` in full on its
+database (`runs/signoff.csv`); "flow" figures are the flow's own timing on
 extracted wires, one corner a session; "own check" figures come from
-`make own-checks` beside sign-off. The commits after 7400515 change
-records and documents only. Earlier runs' sign-offs are in their records
-(closing-9 at 875bfa7, from one commit on an empty build folder: SIGNOFF
-OPEN with setup -0.117 ns open).
+`make own-checks` beside sign-off. Earlier runs' sign-offs are in their
+records (closing-9 at 875bfa7, from one commit on an empty build folder:
+SIGNOFF OPEN with setup -0.117 ns open).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 103 MHz (9.708 ns) | constrained at 9.708 ns in `func` and `mbist` | all |
-| Setup, slow corner | 0 at sign-off | sign-off: met, +0.0788 ns in `func` and `mbist` (closing-9: -0.117 ns at 13 endpoints; closing-7: -0.0133 ns); flow: +0.079 ns slow, +2.247 ns fast, `shift` +0.302 ns slow | closing-10 |
-| Hold, every corner | 0 at sign-off | sign-off: met in every mode at every corner, +0.0506 ns (flow: +0.192 ns slow, +0.051 ns fast; closing-2: -0.092 ns fast) | closing-10 |
-| Link pins against `rx_clk` and `tx_clk` | 0 | every input and output met at every corner (sign-off `slack`) | closing-10 |
-| Core skew | at most 0.6 ns | own check: 0.562 ns slow, 0.346 ns fast on extracted wires (closing-9: 0.527 and 0.304 ns); sign-off `clocks` passes | closing-10 |
-| Clock slew | at most 150 ps (typical) | no clock pin over (sign-off `clocks`, worst 119.8 ps; closing-2: 3 pins over, 188.7 ps) | closing-10 |
-| Slew and load, every corner | Liberty limits | no pin over its slew or load limit at any corner (sign-off `electrical`; closing-2: 26 over in slew, 5 in load); the 20 output pads face the board load, whose slew sign-off does not judge | closing-10 |
+| Setup, slow corner | 0 at sign-off | sign-off: met, +0.0788 ns in `func` and `mbist` (closing-9: -0.117 ns at 13 endpoints; closing-7: -0.0133 ns); flow: +0.079 ns slow, +2.247 ns fast, `shift` +0.302 ns slow | release-1 |
+| Hold, every corner | 0 at sign-off | sign-off: met in every mode at every corner, +0.0506 ns (flow: +0.192 ns slow, +0.051 ns fast; closing-2: -0.092 ns fast) | release-1 |
+| Link pins against `rx_clk` and `tx_clk` | 0 | every input and output met at every corner (sign-off `slack`) | release-1 |
+| Core skew | at most 0.6 ns | own check: 0.562 ns slow, 0.346 ns fast on extracted wires (closing-9: 0.527 and 0.304 ns); sign-off `clocks` passes | release-1 |
+| Clock slew | at most 150 ps (typical) | no clock pin over (sign-off `clocks`, worst 119.8 ps; closing-2: 3 pins over, 188.7 ps) | release-1 |
+| Slew and load, every corner | Liberty limits | no pin over its slew or load limit at any corner (sign-off `electrical`; closing-2: 26 over in slew, 5 in load); the 20 output pads face the board load, whose slew sign-off does not judge | release-1 |
 | Read-hit latency, request to response register | at most 8 core cycles | 6 cycles | core bench |
 | Scrub pass | 4,096/L idle cycles | 4,096 at L = 1 (2,048 at L = 2) | core bench |
 | Link busy, power-virus run | at least 95% | 100.0% | bench `test=workload` |
 | Cells | about 38,700 at L = 1 (the planned 31,000 corrected to the frozen RTL's count; sign-off limit 93,000) | 38,632 logic cells | final-2, column-east |
-| Utilization | 56% | 56.7% (1.264 mm2 of cells) on the final database | closing-10 |
-| Die and core | 2,946 um square die | die 2,946 um, core 2,268.00 um; 67 of 67 pads on their planned sides | closing-10 |
-| Global routing | no overflow | 0, 6.27 m of wire (closing-5: 6.18 m) | closing-10 |
-| Detailed routing, antennas | no markers | 1 marker after detailed routing (a Metal5 short with VDD), repaired by the first ECO round's routing; 0 after each of the four ECO rounds; sign-off `routing` finds no short and antennas pass (closing-2: 2 Metal5 shorts) | closing-10 |
-| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.27 mV (VDD) and 10.66 mV (VSS) at cell pins, 9.06 and 7.71 mV at the macros' pins (estimate, typical-only SRAM power), from the workload's 139.65 mW; sign-off `ir`: 8.42 mV (0.70%) VDD, 8.69 mV (0.72%) VSS | closing-10 |
-| LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes; closing-2: 1 short) | closing-10 |
-| DRC | clean | sign-off `drc` passes on the full GDS with seal ring and fill: no marker counted (the pSD.b marker of closing-5 and closing-7 gone since closing-9); 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | closing-10 |
-| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro, and a copy with one T1 cell stuck at 1 fails T1 alone (`make check-mbist-test` on closing-10's database, at 7400515); no control output X or Z after reset, on the synthesized and the final netlist | closing-10 |
-| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | closing-10 |
-| Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | closing-10 |
+| Utilization | 56% | 56.7% (1.264 mm2 of cells) on the final database | release-1 |
+| Die and core | 2,946 um square die | die 2,946 um, core 2,268.00 um; 67 of 67 pads on their planned sides | release-1 |
+| Global routing | no overflow | 0, 6.27 m of wire (closing-5: 6.18 m) | release-1 |
+| Detailed routing, antennas | no markers | 1 marker after detailed routing (a Metal5 short with VDD), repaired by the first ECO round's routing; 0 after each of the four ECO rounds; sign-off `routing` finds no short and antennas pass (closing-2: 2 Metal5 shorts) | release-1 |
+| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.27 mV (VDD) and 10.66 mV (VSS) at cell pins, 9.06 and 7.71 mV at the macros' pins (estimate, typical-only SRAM power), from the workload's 139.65 mW; sign-off `ir`: 8.42 mV (0.70%) VDD, 8.69 mV (0.72%) VSS | release-1 |
+| LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes; closing-2: 1 short) | release-1 |
+| DRC | clean | sign-off `drc` passes on the full GDS with seal ring and fill: no marker counted (the pSD.b marker of closing-5 and closing-7 gone since closing-9); 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | release-1 |
+| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro, and a copy with one T1 cell stuck at 1 fails T1 alone (`make check-mbist-test` on release-1's database, at a2730a0); no control output X or Z after reset, on the synthesized and the final netlist | release-1 |
+| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | release-1 |
+| Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | release-1 |
 | Protocol models | no error within 5 minutes each | protocol 2.7 M states, pipeline 30.2 M states, both clean | `make model` |
 
 ## Status
@@ -88,22 +91,25 @@ load at every pin, hold at every corner, routing and LVS with no short,
 receive capture and scan-in hold, the transmit link pins at every corner,
 the DRC classes of run final-2 and the pSD.b marker of closing-5 and
 closing-7, the static drop record with the macros' supply pins
-(`doc/ir.rst`, on closing-7's maps), MBIST on the final netlist with a
-stuck cell that must fail, the hand-off views (`make views`, built in
-closing-10 from its own database; each corner's SPEF scaled as the flow's
-extraction is), the pinout, the integration notes, every surviving mutant
-listed, and CI in 9 to 20 minutes from a clean clone (15.7 minutes at
+(`doc/ir.rst`, with release-1's maps beside final-2's on one scale), MBIST
+on the final netlist with a stuck cell that must fail, the hand-off views
+(`make views`, built in release-1 from its own database; each corner's
+SPEF scaled as the flow's extraction is), the pinout, the integration notes, every surviving mutant
+listed, the release run of one commit from start to end (release-1, at
+a2730a0, with `signoff run --release`), and CI in 9 to 20 minutes from a clean clone (15.7 minutes at
 7400515 and 19.4 minutes at 3ed0811 on this machine, beside the closing
 run; 8.9 minutes at 875bfa7 on the previous one).
 
 Open:
 
-- A `make signoff` of one commit from start to end on an empty build
-  folder, with the views, giving SIGNOFF PASS: closing-10 moved its
-  checkout twice between stages (each move changing no input of a stage
-  already built), so it is not that run. On this machine such a run takes
-  about six hours. Release 1.0 waits for it and for `signoff run
-  --release`, which has not been run.
+- Five nets break the antenna ratio of 200 under a stricter copy of the
+  kit's antenna deck, which counts a protection diode only once the metal
+  being etched joins it: four on gates inside SRAM macros A3, A0 and T0,
+  nearest address and byte-mask pins driven by long-wire buffers
+  (256.4, 237.2, 229.4, 201.6), and one buffer input (200.5). Sign-off's
+  `antenna` check and the kit's own deck pass them; three are over 220.
+  The fix, a diode beside each macro input, changes the layout and needs
+  a new run (`runs/release-1.rst`).
 - The first ECO round's session still reads 0.37 ns better than its
   routed result (closing-10: +0.057 ns, then -0.311 ns): a fanout buffer
   that repair_design adds is timed with no wire on its output net and the
@@ -111,8 +117,6 @@ Open:
   nets on their Steiner trees (trial t2) gave the right loads, but the
   timer then gave the buffer's arc no delay; it is not in the flow. The
   later rounds made up the loss.
-- The IR record's maps (`doc/ir.rst`) are closing-7's; closing-10's drop
-  figures are in the table above and in `doc/ir.rst`.
 
 The 32 falling-edge DDR registers sit 1.3 ns after the other link port
 registers behind the `rx_clk` pad's slower falling edge. They are listed as
