@@ -283,7 +283,7 @@ finding is closed.
        that clocks its rising-edge twin (``flow/cts.tcl``), so both edges
        of a bit share the link tree; hold repair reads the same pin-edge
        budgets as sign-off, in one commit (F8).
-     - Runs ``column-1`` and ``column-east``. Open: every receive input meets setup and hold at the pins in sign-off's timing of ``column-east``; link port skew read 1.30 ns, all of it the 32 falling-edge registers behind the ``rx_clk`` pad's slower falling edge; listed as clocked apart for pin timing, they leave port skew passing in sign-off's clocks check. The spread within each edge group was not measured.
+     - Runs ``column-1`` and ``column-east``. Open: every receive input meets setup and hold at the pins in sign-off's timing of ``column-east``; link port skew read 1.30 ns, all of it the 32 falling-edge registers behind the ``rx_clk`` pad's slower falling edge; listed as clocked apart for pin timing, they leave port skew passing in sign-off's clocks check. Run ``release-1``: the spread within each edge group, measured by hand in OpenSTA on the final database with its extracted wires (``rx_clk`` arrival at the clock pins of the 16 ``low_capture`` and the 16 ``flit_high`` registers; a session outside the flow, not a committed check), is 0.137 ns falling and 0.171 ns rising at the slow corner, 0.073 and 0.085 ns at the fast corner, each register within 0.092 ns of its group's mean (limit 0.6 ns), and sign-off's ``slack`` passes every receive input at every corner. Closed by ``release-1``.
    * - F5
      - moderate
      - Scan-in hold -4.00 ns at the slow corner from ``rx_data[3]`` to the

@@ -96,6 +96,13 @@ Sign-off and own checks
      corner's session read func setup +0.079, +1.537 and +2.247 ns and
      hold +0.192, +0.110 and +0.051 ns at slow, typical and fast
 
+Receive capture groups, measured by hand in an OpenSTA session on the
+final database with its extracted wires (not a flow stage or a committed
+check): ``rx_clk`` arrives at the 16 ``low_capture`` registers from 13.702
+to 13.838 ns and at the 16 ``flit_high`` registers from 2.327 to 2.499 ns
+at the slow corner (12.028 to 12.102 and 1.021 to 1.106 ns fast), so each
+register is within 0.092 ns of its group's mean (limit 0.6 ns).
+
 The drop maps of this run beside run final-2's are in
 ``runs/release-1-ir-VDD.png`` and ``runs/release-1-ir-VSS.png``
 (``doc/ir.rst``).
