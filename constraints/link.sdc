@@ -23,6 +23,10 @@ set_output_delay -clock tx_clk -min 0.0 [get_ports {tx_data[*]}]
 set_output_delay -clock tx_clk -clock_fall -max 5.0 -add_delay [get_ports {tx_data[*]}]
 set_output_delay -clock tx_clk -clock_fall -min 0.0 -add_delay [get_ports {tx_data[*]}]
 
-# Transmit valid and receive ready against the forwarded clock
+# Transmit valid and receive ready against the forwarded clock. Each goes out
+# after a rising edge and is sampled at the falling edge after it, as the data
+# half is, so both edges hold it to 5.0 ns.
 set_output_delay -clock tx_clk -max 5.0 [get_ports {tx_valid rx_ready}]
 set_output_delay -clock tx_clk -min 0.0 [get_ports {tx_valid rx_ready}]
+set_output_delay -clock tx_clk -clock_fall -max 5.0 -add_delay [get_ports {tx_valid rx_ready}]
+set_output_delay -clock tx_clk -clock_fall -min 0.0 -add_delay [get_ports {tx_valid rx_ready}]

@@ -15,6 +15,7 @@ module cache_pipeline
   output logic        rx_pop,
   input  logic        rx_quiet,
   output logic        rx_hold,
+  output logic [3:0]  held_flits,
 
   // TX FIFO
   input  logic [5:0]  tx_free,
@@ -145,6 +146,7 @@ module cache_pipeline
     .head_checks    (head_checks),
     .next_line      (next_line),
     .idle           (request_idle),
+    .held_flits     (held_flits),
     .protocol_error (protocol_error),
     .disagree       (request_disagree)
   );
@@ -682,6 +684,7 @@ module cache_pipeline
     .clear_places    (test_start),
     .push            (error_push),
     .push_error      (error_entry),
+    .p0              (p0),
     .used            (errors_used),
     .idle            (errors_idle),
     .retire_valid    (retire_valid),

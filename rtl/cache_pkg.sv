@@ -106,6 +106,7 @@ package cache_pkg;
     logic [LANES-1:0][1:0] kind;
     logic                  tag_error;
     logic [1:0]            tag_way;
+    logic [3:0]            data_clobber;
   } error_entry_t;
 
   // Response waiting for the TX FIFO

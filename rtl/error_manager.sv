@@ -14,6 +14,7 @@ module error_manager
 
   input  logic         push,
   input  error_entry_t push_error,
+  input  access_t      p0,
   output logic [2:0]   used,
   output logic         idle,
 
@@ -49,6 +50,8 @@ module error_manager
     logic [7:0] set;
     logic [1:0] way;
     logic [3:0] failures;
+    logic [1:0] word;
+    logic       rewritten;
   } place_t;
 
   typedef struct packed {
@@ -60,7 +63,10 @@ module error_manager
   pointer_t     pointer;
   pointer_t     pointer_next;
   error_entry_t [ERROR_DEPTH-1:0] queue;
+  // The queued clobber bits are unused, because the marks below carry them on
+  // verilator lint_off UNUSEDSIGNAL
   error_entry_t head;
+  // verilator lint_on UNUSEDSIGNAL
   logic [3:0]   part_disagree;
 
   // Queue of errors found in P5
@@ -83,6 +89,44 @@ module error_manager
   end
 
   assign head = queue[pointer.read_index];
+
+  // Mark the ways of each queued entry whose word was written, or whose way
+  // was retired, after the lookup read it. A retirement that lands while a
+  // lookup of its set is in P4 or P5 reaches that lookup's entry through the
+  // landed record.
+  retire_t    retire;
+  retire_t    landed;
+  logic [3:0] push_rewritten;
+  logic [3:0] push_retired;
+  logic [3:0] head_rewritten;
+  logic [3:0] head_retired;
+  logic [ERROR_DEPTH-1:0][3:0] rewritten;
+  logic [ERROR_DEPTH-1:0][3:0] retired;
+
+  function automatic logic [3:0] retired_ways(retire_t record, logic [7:0] set);
+    return record.valid && record.set == set ? 4'b0001 << record.way : 4'b0000;
+  endfunction
+
+  assign push_rewritten = push_error.data_clobber | data_writes(p0, push_error.row);
+  assign push_retired = retired_ways(retire, push_error.row[9:2]) | retired_ways(landed, push_error.row[9:2]);
+
+  for (genvar i = 0; i < ERROR_DEPTH; i++) begin : gen_mark
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rewritten[i] <= '0;
+        retired[i] <= '0;
+      end else if (push && pointer.write_index == 2'(i)) begin
+        rewritten[i] <= push_rewritten;
+        retired[i] <= push_retired;
+      end else begin
+        rewritten[i] <= rewritten[i] | data_writes(p0, queue[i].row);
+        retired[i] <= retired[i] | (retire_done ? retired_ways(retire, queue[i].row[9:2]) : 4'b0000);
+      end
+    end
+  end
+
+  assign head_rewritten = rewritten[pointer.read_index] | data_writes(p0, head.row);
+  assign head_retired = retired[pointer.read_index] | retired_ways(retire, head.row[9:2]);
 
   // Parts of the head entry still to log: each lane, then the tag copy
   logic [PARTS-1:0] pending;
@@ -131,6 +175,8 @@ module error_manager
     logic [1:0] kind;
     logic [1:0] way;
     logic [9:0] row;
+    logic       rewritten;
+    logic       retired;
   } logged_t;
 
   logged_t    logged;
@@ -158,6 +204,8 @@ module error_manager
   assign logged_next.kind = data_part ? data_kind : ERROR_TAG_COPY;
   assign logged_next.way = data_part ? data_way : head.tag_way;
   assign logged_next.row = data_part ? head.row : {head.row[9:2], 2'b00};
+  assign logged_next.rewritten = head_rewritten[data_way];
+  assign logged_next.retired = head_retired[data_way];
 
   tmr_reg #(.WIDTH($bits(logged_t))) u_logged (
     .clk     (clk),
@@ -179,26 +227,54 @@ module error_manager
 
   // Last four failing places, newest first
   place_t [3:0] place;
+  place_t [3:0] place_written;
   place_t [3:0] place_next;
   logic [3:0]   place_match;
   logic [3:0]   place_due;
   logic [1:0]   due_index;
-  logic [3:0]   failures;
   logic [1:0]   match_index;
+  logic [1:0]   front_index;
+  logic         matched;
+  logic         repeated;
+  logic         logged_rewritten;
+  logic [3:0]   logged_writes;
   logic         place_disagree;
+  logic         landed_disagree;
 
   for (genvar i = 0; i < 4; i++) begin : gen_place
     assign place_match[i] = place[i].valid && place[i].set == logged.row[9:2] && place[i].way == logged.way;
     assign place_due[i] = place[i].valid && retire_enable && retire_threshold != 4'd0
                           && place[i].failures >= retire_threshold;
+
+    // Note a write of the place's last failing word
+    logic [3:0] word_writes;
+
+    assign word_writes = data_writes(p0, {place[i].set, place[i].word});
+
+    always_comb begin
+      place_written[i] = place[i];
+      if (word_writes[place[i].way]) begin
+        place_written[i].rewritten = 1'b1;
+      end
+    end
   end
 
+  // Take a matching place, or else the first free entry, or else drop the oldest
   always_comb begin
     match_index = 2'd3;
     for (int i = 3; i >= 0; i--) begin
       if (place_match[i]) begin
         match_index = 2'(i);
       end
+    end
+    front_index = 2'd3;
+    for (int i = 3; i >= 0; i--) begin
+      if (!place[i].valid) begin
+        front_index = 2'(i);
+      end
+    end
+    if (|place_match) begin
+      front_index = match_index;
     end
     due_index = 2'd0;
     for (int i = 3; i >= 0; i--) begin
@@ -208,25 +284,39 @@ module error_manager
     end
   end
 
-  assign failures = |place_match ? place[match_index].failures : 4'd0;
+  // A failure of the word that last failed counts again only once that word
+  // has been written since, and not by a write that followed this lookup
+  assign matched = |place_match;
+  assign logged_writes = data_writes(p0, logged.row);
+  assign logged_rewritten = logged.rewritten | logged_writes[logged.way];
+  assign repeated = matched && place[match_index].word == logged.row[1:0]
+                    && (!place_written[match_index].rewritten || logged_rewritten);
 
   always_comb begin
-    place_next = place;
+    place_next = place_written;
     if (clear_places) begin
       place_next = '0;
     end else if (retire_load) begin
       place_next[due_index].valid = 1'b0;
-    end else if (logged.valid && logged.data_part) begin
-      // Move the place to the front, dropping the oldest when it is new
+    end else if (logged.valid && logged.data_part && !logged.retired) begin
+      // Move the place to the front
       for (int i = 1; i < 4; i++) begin
-        if (i <= int'(match_index)) begin
-          place_next[i] = place[i-1];
+        if (i <= int'(front_index)) begin
+          place_next[i] = place_written[i-1];
         end
       end
-      place_next[0].valid = 1'b1;
-      place_next[0].set = logged.row[9:2];
-      place_next[0].way = logged.way;
-      place_next[0].failures = failures == 4'hF ? failures : failures + 4'd1;
+      place_next[0] = place_written[match_index];
+      if (!matched) begin
+        place_next[0].valid = 1'b1;
+        place_next[0].set = logged.row[9:2];
+        place_next[0].way = logged.way;
+        place_next[0].failures = 4'd0;
+      end
+      if (!repeated) begin
+        place_next[0].failures = place_next[0].failures == 4'hF ? 4'hF : place_next[0].failures + 4'd1;
+        place_next[0].word = logged.row[1:0];
+        place_next[0].rewritten = logged_rewritten;
+      end
     end
   end
 
@@ -241,7 +331,6 @@ module error_manager
 
   // Retirement, one at a time. A due place stops the log for a cycle, so that no place
   // moves while it is taken.
-  retire_t retire;
   retire_t retire_next;
 
   assign retire_due = !retire.valid && |place_due;
@@ -268,7 +357,17 @@ module error_manager
     .disagree(part_disagree[1])
   );
 
-  assign part_disagree[2] = place_disagree;
+  // Keep a landed retirement for one cycle, for the lookup still in P4
+  tmr_reg #(.WIDTH($bits(retire_t))) u_landed (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .load    (1'b1),
+    .d       (retire_done ? retire : '0),
+    .q       (landed),
+    .disagree(landed_disagree)
+  );
+
+  assign part_disagree[2] = place_disagree | landed_disagree;
   assign retire_valid = retire.valid;
   assign retire_set = retire.set;
   assign retire_way = retire.way;

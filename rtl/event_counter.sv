@@ -4,7 +4,7 @@ module event_counter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
-  input  logic [3:0]  increment,
+  input  logic [4:0]  increment,
   output logic [15:0] count,
   output logic        disagree
 );
@@ -19,7 +19,7 @@ module event_counter (
   tmr_reg #(.WIDTH(16)) u_count (
     .clk     (clk),
     .rst_n   (rst_n),
-    .load    (clear | (increment != 4'd0)),
+    .load    (clear | (increment != 5'd0)),
     .d       (next_count),
     .q       (count),
     .disagree(disagree)

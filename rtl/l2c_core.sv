@@ -88,6 +88,8 @@ module l2c_core
   logic        rx_quiet_c;
   logic        link_discard;
   logic        core_discard;
+  logic [3:0]  held_flits;
+  logic [3:0]  cut_flits;
 
   // TX path
   logic        tx_fifo_pop;
@@ -299,6 +301,17 @@ module l2c_core
     .disagree       (rx_flush_disagree)
   );
 
+  // Count the message that the cache holds when CORE_RESET or LINK_RESET
+  // cuts it, in the cycle before the cache enters reset. Its lookup, if one
+  // is launched in that cycle, is lost with the reset too.
+  always_ff @(posedge clk or negedge core_chip_reset_n) begin
+    if (!core_chip_reset_n) begin
+      cut_flits <= '0;
+    end else begin
+      cut_flits <= cache_running & (cfg.core_reset | cfg.link_reset) ? held_flits : 4'd0;
+    end
+  end
+
   sync_tmr #(.WIDTH(1)) u_quiet_sync (
     .clk     (clk),
     .rst_n   (core_chip_reset_n),
@@ -426,7 +439,7 @@ module l2c_core
     .link_in_reset(~link_running_seen),
     .core_upset   (core_upset),
     .link_upsets  (link_upsets),
-    .core_discard (core_discard),
+    .core_discards(cut_flits + {3'd0, core_discard}),
     .link_discards(link_discards)
   );
 
@@ -452,6 +465,7 @@ module l2c_core
     .rx_pop        (cache_rx_pop),
     .rx_quiet      (rx_quiet),
     .rx_hold       (rx_hold),
+    .held_flits    (held_flits),
     .tx_free       (tx_free),
     .tx_push       (tx_push),
     .tx_flit       (tx_flit),

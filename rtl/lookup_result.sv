@@ -194,6 +194,7 @@ module lookup_result
     error.way = p5.way;
     error.tag_error = p5.tag_error;
     error.tag_way = p5.tag_error_way;
+    error.data_clobber = p5.data_clobber;
     error.kind = '0;
     if (scrub) begin
       error.kind = lane_kind;

@@ -22,7 +22,7 @@ module registers
   input  logic        link_in_reset,
   input  logic        core_upset,
   input  logic [2:0]  link_upsets,
-  input  logic        core_discard,
+  input  logic [3:0]  core_discards,
   input  logic [2:0]  link_discards
 );
 
@@ -65,14 +65,14 @@ module registers
   logic [31:0] status_word;
   logic [10:0] retire_log;
 
-  logic [3:0]  increments [COUNTERS];
+  logic [4:0]  increments [COUNTERS];
   logic [15:0] counts [COUNTERS];
   logic [COUNTERS-1:0] counter_disagree;
 
   logic [7:0]  register_disagree;
   logic        upset_seen;
-  logic [3:0]  upset_increment;
-  logic [3:0]  discard_increment;
+  logic [4:0]  upset_increment;
+  logic [4:0]  discard_increment;
 
   // Decode writes
   function automatic logic written(input logic [6:0] target);
@@ -204,26 +204,26 @@ module registers
       discard_increment <= '0;
     end else begin
       upset_seen <= core_upset | (|register_disagree) | (|counter_disagree);
-      upset_increment <= {1'b0, link_upsets} + {3'd0, upset_seen};
-      discard_increment <= {1'b0, link_discards} + {3'd0, core_discard};
+      upset_increment <= {2'b0, link_upsets} + {4'd0, upset_seen};
+      discard_increment <= {2'b0, link_discards} + {1'b0, core_discards};
     end
   end
 
   // Counters, in address order
-  assign increments[0] = {3'd0, events.read};
-  assign increments[1] = {3'd0, events.read_hit};
-  assign increments[2] = {3'd0, events.write};
-  assign increments[3] = {3'd0, events.write_hit};
-  assign increments[4] = {3'd0, events.fill};
-  assign increments[5] = {3'd0, events.fill_dropped};
-  assign increments[6] = {3'd0, events.invalidate};
-  assign increments[7] = {3'd0, events.corrected};
-  assign increments[8] = {3'd0, events.uncorrectable};
-  assign increments[9] = {3'd0, events.tag_repair};
-  assign increments[10] = {3'd0, events.scrub_pass};
-  assign increments[11] = {3'd0, events.retire_valid};
+  assign increments[0] = {4'd0, events.read};
+  assign increments[1] = {4'd0, events.read_hit};
+  assign increments[2] = {4'd0, events.write};
+  assign increments[3] = {4'd0, events.write_hit};
+  assign increments[4] = {4'd0, events.fill};
+  assign increments[5] = {4'd0, events.fill_dropped};
+  assign increments[6] = {4'd0, events.invalidate};
+  assign increments[7] = {4'd0, events.corrected};
+  assign increments[8] = {4'd0, events.uncorrectable};
+  assign increments[9] = {4'd0, events.tag_repair};
+  assign increments[10] = {4'd0, events.scrub_pass};
+  assign increments[11] = {4'd0, events.retire_valid};
   assign increments[VOTER_UPSETS] = upset_increment;
-  assign increments[13] = {3'd0, events.protocol_error};
+  assign increments[13] = {4'd0, events.protocol_error};
   assign increments[FLITS_DISCARDED] = discard_increment;
 
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter

@@ -25,6 +25,7 @@ module request
   output logic [21:0] next_line,
 
   output logic        idle,
+  output logic [3:0]  held_flits,
   output logic        protocol_error,
   output logic        disagree
 );
@@ -187,6 +188,10 @@ module request
   assign head_fill = head.fill;
   assign head_address = head.address;
   assign idle = !head.valid && !head.assembling;
+
+  // Count the flits of the message held or being assembled, with any flit
+  // popped this cycle, for a reset that cuts it
+  assign held_flits = (head.valid || head.assembling ? head.flit_index : 4'd0) + {3'd0, rx_pop};
   assign disagree = head_disagree;
 
 endmodule

@@ -171,10 +171,29 @@ module spi_port (
     .disagree(request_sync_disagree)
   );
 
-  tmr_reg #(.WIDTH(2)) u_taken (
+  // Wait for the synchronizers to fill after a chip reset. Until then the
+  // requests count as taken, so that one held on the SPI side through the
+  // reset, or formed while it lasted, is never taken. Only a request that
+  // rises after the core has seen it low is taken.
+  logic [1:0] settle;
+  logic       settled;
+  logic       settle_disagree;
+
+  tmr_reg #(.WIDTH(2)) u_settle (
     .clk     (clk),
     .rst_n   (rst_n),
     .load    (1'b1),
+    .d       ({settle[0], 1'b1}),
+    .q       (settle),
+    .disagree(settle_disagree)
+  );
+
+  assign settled = settle[1];
+
+  tmr_reg #(.WIDTH(2), .RESET_VALUE(2'b11)) u_taken (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .load    (settled),
     .d       ({write_seen, read_seen}),
     .q       ({write_taken, read_taken}),
     .disagree(taken_disagree)
@@ -193,11 +212,23 @@ module spi_port (
     end
   end
 
+  logic answered;
+  logic answered_disagree;
+
+  tmr_reg #(.WIDTH(1)) u_answered (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .load    (1'b1),
+    .d       (read_enable | (answered & read_seen)),
+    .q       (answered),
+    .disagree(answered_disagree)
+  );
+
   tmr_launch #(.WIDTH(1)) u_answer_ready (
     .clk     (clk),
     .rst_n   (rst_n),
     .load    (1'b1),
-    .d       (read_seen & read_taken),
+    .d       (answered),
     .q       (),
     .copy_a  (answer_ready_a),
     .copy_b  (answer_ready_b),
@@ -208,7 +239,7 @@ module spi_port (
   // Report the SPI side's disagreements with the request that carries them,
   // because its clock stops between transfers. Those after a read's request
   // are corrected but not reported.
-  assign disagree = request_sync_disagree | taken_disagree | answer_ready_disagree
-                  | ((write_enable | read_enable) & spi_upset);
+  assign disagree = request_sync_disagree | settle_disagree | taken_disagree | answered_disagree
+                  | answer_ready_disagree | ((write_enable | read_enable) & spi_upset);
 
 endmodule

@@ -101,10 +101,13 @@ modes = ["func", "mbist"]
 output_ns = [0.0, 5.0]
 both_edges = true
 
+# tx_valid goes out with flit[15:0] and is sampled at the following falling edge, so both
+# outputs are held to 5.0 ns after their launching edge, as the data is
 [[timing.port]]
 name = ["tx_valid", "rx_ready"]
 modes = ["func", "mbist"]
 output_ns = [0.0, 5.0]
+both_edges = true
 
 # SPI register port
 [[timing.port]]

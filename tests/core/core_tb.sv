@@ -817,6 +817,19 @@ module core_tb;
                       pattern({14'd19, 8'h10}, 1));
       wait_idle();
     end
+    if (count_retired != 1) begin
+      fail($sformatf("%0d ways retired after one upset read twice, expected 1", count_retired));
+    end
+
+    // Fail a second word of the place, which counts at once
+    cfg.inject_data_mask = 64'h0000_0000_0000_0100;
+    cfg.inject_data_arm = 1'b1;
+    send_write(word_address(14'd19, 8'h10, 2'd2), 8'h00, 64'h0);
+    wait_idle();
+    send_read(word_address(14'd19, 8'h10, 2'd2));
+    expect_response("corrected read of word 2", word_address(14'd19, 8'h10, 2'd2), RESP_HIT, 2'd1,
+                    pattern({14'd19, 8'h10}, 2));
+    wait_idle();
     if (count_retired != 2) begin
       fail($sformatf("%0d ways retired, expected 2", count_retired));
     end

@@ -17,6 +17,7 @@ module cache_pipeline
   output logic        rx_pop,
   input  logic        rx_quiet,
   output logic        rx_hold,
+  output logic [3:0]  held_flits,
   input  logic [5:0]  tx_free,
   output logic        tx_push,
   output logic [32:0] tx_flit,
@@ -40,6 +41,7 @@ module cache_pipeline
 
   assign rx_hold = (mode == DRAIN) || (mode == TEST);
   assign voter_disagree = 1'b0;
+  assign held_flits = '0;
   assign status.clearing = (mode == CLEAR);
   assign status.mbist_busy = (mode == TEST);
   assign status.mbist_fail = '0;

@@ -17,7 +17,7 @@ module registers_tb;
   logic        link_in_reset = 1'b0;
   logic        core_upset = 1'b0;
   logic [2:0]  link_upsets = '0;
-  logic        core_discard = 1'b0;
+  logic [3:0]  core_discards = 4'd0;
   logic [2:0]  link_discards = '0;
 
   registers dut (
@@ -34,7 +34,7 @@ module registers_tb;
     .link_in_reset(link_in_reset),
     .core_upset   (core_upset),
     .link_upsets  (link_upsets),
-    .core_discard (core_discard),
+    .core_discards(core_discards),
     .link_discards(link_discards)
   );
 
@@ -236,10 +236,10 @@ module registers_tb;
 
     // Discarded flits from both domains
     @(negedge clk);
-    core_discard = 1'b1;
+    core_discards = 4'd1;
     link_discards = 3'd7;
     @(negedge clk);
-    core_discard = 1'b0;
+    core_discards = 4'd0;
     link_discards = 3'd0;
     expect_read(7'h1E, 32'd8, "FLITS_DISCARDED");
 
