@@ -78,7 +78,9 @@ level of ``rx_ready``. The rules are:
 * When ``rx_ready`` rises after a core reset, a link reset or MBIST, you
   must drop every fill that you still owe from before. A fill carries no
   entry number, so an old fill could otherwise match a new entry for the
-  same line and install old data.
+  same line and install old data. On the link each of these events looks
+  like flow control, so the agent that drives the link must start each of
+  them itself (``CONTROL`` and ``mbist_en``) or be told of each.
 
 The chip lowers ``rx_ready`` while fewer than 20 of the 32 places of its
 receive FIFO are free, so the flits that can follow a falling ``rx_ready``
@@ -176,7 +178,9 @@ Fill
   A fill installs its line in the victim way named by its pending-miss entry,
   with data rows first and the tag row last, and frees the entry. A fill with
   no entry is dropped and counted in ``FILLS_DROPPED``, and so is a fill
-  whose entry was marked stale (see below).
+  whose entry was marked stale (see below). You must not send a fill that
+  answers no miss while a read of its line awaits its response or while
+  that read's fill is owed, because it can take that read's entry.
 
 Invalidate
   An invalidate clears the valid bit of the line if it is present, in all
@@ -266,23 +270,42 @@ way, is decoded. One or two bad bits
 are corrected, counted in ``CORRECTED`` and logged. Three bad bits are
 detected, counted in ``UNCORRECTABLE`` and logged, and the line is
 invalidated. Four or more bad bits can be miscorrected or pass unseen. A tag
-copy that is outvoted is counted in ``TAG_REPAIRS`` and logged; the scrubber
-rewrites it from the voted row.
+copy that is outvoted is counted in ``TAG_REPAIRS`` and logged, and the
+scrubber rewrites it from the voted row. When one lookup finds both a bad
+word and an outvoted tag copy, the word is logged first (lane 0, then lane
+1), so the tag copy's entry is the newest.
 
 Way retirement
 ~~~~~~~~~~~~~~
 
 The error manager follows the last four (set, way) places where a word
-failed (corrected or uncorrectable). Its table is cleared by every reset and
-by MBIST, and an entry is freed when its way is retired. When one place has failed
-``RETIRE_THRESHOLD`` times, and ``RETIRE_ENABLE`` is set, the way is retired
-in that set: the retired bit is set and the valid bit cleared in all three
-tag copies. A place that has already reached the threshold when
-``RETIRE_ENABLE`` is set, or when ``RETIRE_THRESHOLD`` is lowered, is retired
-without a further failure. A retired way is never hit or chosen as a victim again until the
-next chip, core or link reset or MBIST, which clear the tags. If all four
-ways of a set are retired, every read of the set is a miss with no fill
-(reason 2).
+failed (corrected or uncorrectable) in four entries, newest first. A new
+place takes the first free entry, the entries in front of it move back one,
+and the oldest is dropped only when all four are in use. An entry is freed
+when its way is retired, and all four are cleared by every reset and by
+MBIST.
+
+Each place counts its failures and holds the row of the last one counted. A
+further failure of that word counts only after the word has been rewritten
+by the scrubber, a host write or a fill, and a failure of another word of
+the place counts at once. One upset in a word that is read again and again
+therefore counts once, while a stuck bit still retires its way, because the
+scrubber rewrites the word between failures.
+
+While ``RETIRE_ENABLE`` is set, a place whose count is at or above a nonzero
+``RETIRE_THRESHOLD`` is retired, whether a failure or a change of either
+setting brought it there. The way is retired in that set: the retired bit
+is set and the valid bit cleared in all three tag copies. When one change of
+a setting makes several places due, they retire one at a time, newest
+first, and ``RETIRE_LOG`` shows the last of them. A failure in a way that is
+retired, or whose retirement has formed but not yet landed, comes from a
+lookup that was already in the pipeline when the retirement formed. It is
+counted and logged but opens no place and retires nothing again, and
+``WAYS_RETIRED`` counts each way once.
+
+A retired way is never hit or chosen as a victim again until the next chip,
+core or link reset or MBIST, which clear the tags. If all four ways of a set
+are retired, every read of the set is a miss with no fill (reason 2).
 
 Scrubber
 ~~~~~~~~
@@ -290,12 +313,18 @@ Scrubber
 When ``SCRUB_ENABLE`` is set, the scrubber reads one data row and one way of
 it (two ways with two scrub lanes) in idle core cycles, at most one lookup in
 every ``SCRUB_GAP`` + 1 cycles, and walks rows 0 to 1023 and ways 0 to 3. A
-pass covers all 4,096 words, so it takes 4,096/L idle cycles at
-``SCRUB_GAP`` = 0, where L is the number of scrub lanes (the ID register
-gives L). Each scrub lookup also votes the tag row of its set. Only words
-of valid ways are acted on: a corrected word is written back, an
-uncorrectable one invalidates its line, and an outvoted tag copy is
-rewritten.
+pass of all 4,096 words takes 4,096/L idle cycles at ``SCRUB_GAP`` = 0,
+where L is the number of scrub lanes (the ID register gives L). The
+scrubber skips the rows of a set that has a pending entry when it reaches
+them, as the collision table says, and still counts the pass in
+``SCRUB_PASSES``. A set that keeps a pending entry through every pass is
+therefore not scrubbed until its entries clear.
+
+Each scrub lookup decodes the words of valid ways only. A corrected word is
+written back, and an uncorrectable one invalidates its line. The lookup
+also votes the whole tag row of its set, all four fields, valid or not. An
+outvoted copy in any field is counted, logged and rewritten from the voted
+row.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -338,6 +367,12 @@ at least 100 ns before the first rising edge and stay high at least 100 ns
 between transfers. A transfer cut short by ``spi_cs_n`` changes no register
 and has no side effect, and the next transfer starts afresh. Extra bits after
 a complete transfer are ignored.
+
+A request formed before or during a chip reset is never taken after it. A
+transfer that is in progress (``spi_cs_n`` low) when ``rst_n`` falls, or that
+starts while ``rst_n`` is low, is ignored: a write is not applied, and a read
+returns zeros. You must raise ``spi_cs_n`` after the reset before the next
+transfer.
 
 Register map
 ~~~~~~~~~~~~
@@ -387,7 +422,11 @@ Address  Name                   Dir  Reset       Bits
 0x1C     ``VOTER_UPSETS``       R/C  0           cycles in which a triplicated register's
                                                  copies disagreed
 0x1D     ``PROTOCOL_ERRORS``    R/C  0           headers with an unknown opcode
-0x1E     ``FLITS_DISCARDED``    R/C  0           flits discarded during a reset
+0x1E     ``FLITS_DISCARDED``    R/C  0           flits discarded by a reset (see Resets),
+                                                 and flits that arrive after the link leaves
+                                                 reset until you can have seen ``rx_ready``
+                                                 high, but not flits that arrive while the
+                                                 link is in reset
 0x20     ``ERROR_LOG0``         R    0           newest error: ``[31]`` valid, ``[30]`` found
                                                  by the scrubber, ``[29:28]`` kind (1
                                                  corrected, 2 uncorrectable, 3 tag copy),
@@ -418,25 +457,35 @@ Chip reset            ``rst_n`` low resets every domain and every register to it
 Core soft reset       While ``CORE_RESET`` is 1, the core pipeline, request queue, write
 (``CORE_RESET``)      slots, scoreboard, pending-miss table, scrubber, error manager and
                       MBIST controller are held in reset and ``rx_ready`` is low. A
-                      response that has started to leave is completed; every other
-                      response not yet sent is discarded. Flits that arrive are discarded
-                      by whole messages and counted in ``FLITS_DISCARDED``. When
+                      response that has started to leave is completed, and every other
+                      response not yet sent is discarded. A request already in the
+                      pipeline has been counted in ``READS``, ``WRITES`` or
+                      ``INVALIDATES``, but its outcome, outcome counters included, may be
+                      lost. The message that the core holds or is assembling is
+                      discarded, and so are the flits that arrive, by whole messages,
+                      and all their flits are counted in ``FLITS_DISCARDED``. When
                       ``CORE_RESET`` returns to 0 the core clears the cache (1,024
                       cycles), then raises ``rx_ready``. Registers, counters and logs are
-                      kept, and the link keeps its framing.
+                      kept, except that MBIST done and failed in ``STATUS`` and
+                      ``MBIST_RESULT`` are cleared. The link keeps its framing.
 Link soft reset       While ``LINK_RESET`` is 1, the link domain is held in reset, and the
 (``LINK_RESET``)      core is reset as by ``CORE_RESET``, so no response from before the
                       reset leaves after it and the cache is cleared. ``rx_ready`` and
-                      ``tx_valid`` are low. After release, once ``rx_ready`` rises, the
-                      first flit with ``rx_valid`` high is taken as a header, so you must
-                      restart at a message boundary.
+                      ``tx_valid`` are low. Flits in the receive FIFO and flits that
+                      arrive while the link is in reset are lost uncounted. After
+                      release, once ``rx_ready`` rises, the first flit with ``rx_valid``
+                      high is taken as a header, so you must restart at a message
+                      boundary.
 SPI transfer cut by   The SPI slave is held in reset while ``spi_cs_n`` is high, so a cut
 ``spi_cs_n``          transfer changes nothing and the next one starts afresh.
 ===================== ===================================================================
 
 The cache is cleared after every reset of the core, so a line present before
 a reset is never hit after it. A request sent in the first link cycle after
-``rx_ready`` rises is handled normally.
+``rx_ready`` rises is handled normally. Across a core reset every message
+that you send is counted either as received (``READS``, ``WRITES``,
+``FILLS``, ``FILLS_DROPPED``, ``INVALIDATES`` or ``PROTOCOL_ERRORS``) or
+flit by flit in ``FLITS_DISCARDED``.
 
 MBIST
 -----
