@@ -286,8 +286,9 @@ Decisions
 The models needed these rules, which the interface specification does not
 state:
 
-- When several miss reasons apply, the chip gives the lowest number. A read
-  of a pending line while the table is full is answered with reason 0.
+- No check depends on which miss reason is given when several apply, so
+  the protocol model gives the lowest number. The chip gives reason 1
+  before 0, and 0 before 2.
 - A write or invalidate that finds no line clears its scoreboard entry at
   P2, like a write miss.
 - Every slot, invalidates included, forms at P5 and lands at P6.
@@ -297,8 +298,10 @@ state:
   scrubber may use that cycle.
 - Scrub lookups wait on held rows and sets like host lookups. The scrubber
   issues no lookup once MBIST is requested.
-- A write whose old word fails and whose failure retires the way writes
-  nothing, since the retirement clears the line.
+- A write whose old word is corrected writes the merged word and takes an
+  armed data injection even when its failure retires the way, and the
+  retirement then clears the line. The pipeline model forms only the
+  retirement for such a write, which no check can tell apart.
 - A lookup that enters P0 up to two cycles before an error slot of its set
   lands (the invalidate of an uncorrectable line or a retirement) sees the
   tag row from before it. It can hit the line that is being invalidated and
@@ -357,8 +360,9 @@ Call                               Result
 
 You use it by handing it every message that the chip accepts, in the order
 the chip accepts it, and comparing each read's response and, at the end of a
-run, every counter and log register. Messages sent while ``CORE_RESET`` or
-``LINK_RESET`` is set are discarded and counted in ``FLITS_DISCARDED``. An
+run, every counter and log register. Messages sent while ``CORE_RESET`` is
+set are discarded and counted in ``FLITS_DISCARDED``, and messages sent
+while ``LINK_RESET`` is set are discarded uncounted. An
 injected pattern of weight 1 or 2 is corrected and counted, weight 3 is
 uncorrectable, and a word of weight 4 or more raises ``Unpredictable``,
 since the decoder may then miscorrect it or miss it. Two outvoted copies of
@@ -374,14 +378,29 @@ The reference model also fixes these points of detail:
   hit or fill.
 - ``TAG_COPY`` = 3 names no copy, so the tag injection disarms and changes
   nothing.
-- A tag write (fill, invalidate, retirement) writes its way's whole field in
-  all three copies, so it also repairs an outvoted copy of that field.
+- A fill writes its way's whole field in all three copies, so it also
+  repairs an outvoted copy of that field. An invalidate writes the valid bit
+  alone and a retirement the valid and retired bits, so an outvoted copy
+  elsewhere in the field stays until the scrubber or a fill rewrites it.
 - Every lookup that finds an outvoted copy in its set counts once in
   ``TAG_REPAIRS`` and logs the lowest way concerned.
-- The scrubber reads every word, in valid, invalid and retired ways. A failure
-  in a retired way is counted and logged but retires nothing again.
-- MBIST keeps the round-robin pointer and the error manager's places.
-  ``MBIST_START`` written while the core is in reset is ignored.
+- The scrubber decodes the words of valid ways only. A failure in a retired
+  way is counted and logged but retires nothing again. Such a failure comes
+  only from a lookup that was already in the pipeline when the retirement
+  landed, so the model never meets one.
+- MBIST clears the error manager's places. The model keeps the round-robin
+  pointer, whose value after MBIST is free in the chip. ``MBIST_START``
+  written while the core is in reset is ignored.
+
+The reference model differs from the chip in three points, which a bench
+that compares the two must allow for:
+
+- An invalidate, including the one after an uncorrectable word, also
+  repairs an outvoted copy elsewhere in its way's field.
+- A read of a pending line while the table is full is answered with
+  reason 0, where the chip gives reason 1.
+- A place counts every failure, including a repeated failure of a word
+  that has not been rewritten since.
 
 Tests
 -----

@@ -78,6 +78,11 @@ CONTROL_RESET_VALUE = SCRUB_ENABLE | RETIRE_ENABLE
 DATA_ARM = 1 << 0
 TAG_ARM = 1 << 1
 
+# Bits of a way's tag field
+RETIRED_BIT = 1 << 15
+VALID_BIT = 1 << 14
+FIELD_BITS = 0xFFFF
+
 # Register widths on write
 WIDTHS = {
     SCRUB_GAP: 0xFFFF,
@@ -172,8 +177,6 @@ class ReferenceModel:
         }
         self.error_log = []
         self.retire_log = 0
-        self.mbist_result = 0
-        self.mbist_done = False
         self._reset_core()
         self._clear_cache()
 
@@ -183,6 +186,8 @@ class ReferenceModel:
         self.scrub_row = 0
         self.scrub_way = 0
         self.pointer = 0
+        self.mbist_result = 0
+        self.mbist_done = False
 
     def _clear_cache(self):
         self.tags = [[Tag() for _ in range(WAYS)] for _ in range(SETS)]
@@ -215,7 +220,7 @@ class ReferenceModel:
         if opcode == INVALIDATE:
             return self.invalidate(flits[0] & 0x3FFFFF)
         if self.in_reset:
-            self._count("FLITS_DISCARDED")
+            self._count_discarded(1)
         else:
             self._count("PROTOCOL_ERRORS")
         return None
@@ -225,7 +230,12 @@ class ReferenceModel:
             return None
         self._count("READS")
         tag, set_index, word = split_word_address(address)
-        self._vote(set_index, scrubber=False)
+        outvoted_way = self._vote(set_index)
+        response = self._read_lookup(address, tag, set_index, word)
+        self._tag_repair(set_index, outvoted_way, scrubber=False)
+        return response
+
+    def _read_lookup(self, address, tag, set_index, word):
         way = self._hit_way(tag, set_index)
 
         # Hit, corrected hit, or an uncorrectable word
@@ -243,7 +253,7 @@ class ReferenceModel:
             self._count("READ_HITS")
             return Response(HIT, address, data=stored.value, corrected=corrected)
 
-        # Miss: the lowest reason number that applies
+        # Miss: the lowest reason number that applies, where the chip gives 1 before 0
         line = address >> 2
         if len(self.entries) == ENTRIES:
             return Response(MISS_NO_FILL, address, reason=TABLE_FULL)
@@ -260,11 +270,16 @@ class ReferenceModel:
             return None
         self._count("WRITES")
         tag, set_index, word = split_word_address(address)
-        self._vote(set_index, scrubber=False)
+        outvoted_way = self._vote(set_index)
+        self._write_lookup(address, value, mask, tag, set_index, word)
+        self._tag_repair(set_index, outvoted_way, scrubber=False)
+        return None
+
+    def _write_lookup(self, address, value, mask, tag, set_index, word):
         way = self._hit_way(tag, set_index)
         if way is None:
             self._mark_stale(address >> 2)
-            return None
+            return
 
         # Decode the old word before the merge
         row = set_index * WORDS + word
@@ -273,12 +288,9 @@ class ReferenceModel:
             raise Unpredictable(f"word {address:#x} holds {stored.pattern_weight} bad bits")
         if stored.pattern_weight == 3:
             self._uncorrectable(set_index, way, row, scrubber=False)
-            return None
-        if stored.pattern_weight > 0:
-            self._corrected(set_index, way, row, scrubber=False)
-            if self.tags[set_index][way].retired:
-                return None
+            return
 
+        # Merge into a corrected old word too, before any retirement it causes
         merged = stored.value
         for byte in range(8):
             if mask >> byte & 1:
@@ -286,7 +298,8 @@ class ReferenceModel:
                 merged = merged & ~byte_mask | value & byte_mask
         self.data[row][way] = Word(merged & WORD_MASK, self._take_data_injection())
         self._count("WRITE_HITS")
-        return None
+        if stored.pattern_weight > 0:
+            self._corrected(set_index, way, row, scrubber=False)
 
     def fill(self, line, words):
         if self._discard(FILL):
@@ -307,7 +320,7 @@ class ReferenceModel:
             pattern = self._take_data_injection() if word == 0 else 0
             self.data[set_index * WORDS + word][way] = Word(words[word] & WORD_MASK, pattern)
         self.tags[set_index][way] = Tag(tag, valid=True)
-        self._write_tag_field(set_index, way)
+        self._write_tag_bits(set_index, way, FIELD_BITS)
         self._take_tag_injection(set_index, way)
         self.entries.remove(entry)
         self._count("FILLS")
@@ -318,7 +331,7 @@ class ReferenceModel:
             return None
         self._count("INVALIDATES")
         tag, set_index = split_line_address(line)
-        self._vote(set_index, scrubber=False)
+        self._tag_repair(set_index, self._vote(set_index), scrubber=False)
         way = self._hit_way(tag, set_index)
         if way is not None:
             self._invalidate_way(set_index, way)
@@ -328,8 +341,13 @@ class ReferenceModel:
     def _discard(self, opcode):
         if not self.in_reset:
             return False
-        self._count("FLITS_DISCARDED", MESSAGE_FLITS[opcode])
+        self._count_discarded(MESSAGE_FLITS[opcode])
         return True
+
+    # Flits that reach a link held in reset are not counted
+    def _count_discarded(self, flits):
+        if not self.registers[CONTROL] & LINK_RESET:
+            self._count("FLITS_DISCARDED", flits)
 
     # Tags, entries and victims
 
@@ -368,27 +386,39 @@ class ReferenceModel:
                 return way
         return None
 
+    # Write the whole field, where the chip writes the valid bit alone and keeps
+    # the rest of an outvoted copy
     def _invalidate_way(self, set_index, way):
         self.tags[set_index][way].valid = False
-        self._write_tag_field(set_index, way)
+        self._write_tag_bits(set_index, way, FIELD_BITS)
 
-    # A tag write stores the way's whole field in all three copies
-    def _write_tag_field(self, set_index, way):
+    # Write some bits of a way's field in all three copies
+    def _write_tag_bits(self, set_index, way, bits):
         for copy in range(3):
-            self.tag_copies.pop((set_index, way, copy), None)
+            key = (set_index, way, copy)
+            pattern = self.tag_copies.pop(key, 0) & ~bits
+            if pattern:
+                self.tag_copies[key] = pattern
 
     # Error handling
 
-    def _vote(self, set_index, scrubber):
+    # Vote the set's tag row and return the lowest way with an outvoted copy
+    def _vote(self, set_index):
         outvoted = [key for key in self.tag_copies if key[0] == set_index]
         if not outvoted:
-            return
+            return None
         for way in range(WAYS):
             patterns = [self.tag_copies.get((set_index, way, copy), 0) for copy in range(3)]
             if patterns[0] & patterns[1] or patterns[0] & patterns[2] or patterns[1] & patterns[2]:
                 raise Unpredictable(f"set {set_index} way {way} has two bad tag copies in one bit")
+        return min(key[1] for key in outvoted)
+
+    # Count and log an outvoted copy after the lookup's words
+    def _tag_repair(self, set_index, way, scrubber):
+        if way is None:
+            return
         self._count("TAG_REPAIRS")
-        self._log(LOG_TAG_COPY, min(key[1] for key in outvoted), set_index * WORDS, scrubber)
+        self._log(LOG_TAG_COPY, way, set_index * WORDS, scrubber)
 
     def _corrected(self, set_index, way, row, scrubber):
         self._count("CORRECTED")
@@ -402,7 +432,7 @@ class ReferenceModel:
             self._invalidate_way(set_index, way)
         self._failure(set_index, way)
 
-    # Error manager: follow the last four failing places
+    # Error manager: follow the last four failing places, oldest first in the list
     def _failure(self, set_index, way):
         place = next((p for p in self.places if p.set == set_index and p.way == way), None)
         if place is None:
@@ -412,17 +442,21 @@ class ReferenceModel:
             self.places.remove(place)
             self.places.append(place)
         place.failures += 1
+        self._retire_due()
 
+    # Retire every place at the threshold, newest first, after a failure or a setting change
+    def _retire_due(self):
         threshold = self.registers[RETIRE_THRESHOLD]
-        enabled = self.registers[CONTROL] & RETIRE_ENABLE
-        if enabled and threshold and place.failures >= threshold:
-            self.places.remove(place)
-            if not self.tags[set_index][way].retired:
-                self._retire(set_index, way)
+        if not self.registers[CONTROL] & RETIRE_ENABLE or not threshold:
+            return
+        for place in reversed(list(self.places)):
+            if place.failures >= threshold:
+                self.places.remove(place)
+                self._retire(place.set, place.way)
 
     def _retire(self, set_index, way):
         self.tags[set_index][way] = Tag(retired=True)
-        self._write_tag_field(set_index, way)
+        self._write_tag_bits(set_index, way, VALID_BIT | RETIRED_BIT)
         for entry in self.entries:
             if entry.line & 0xFF == set_index and entry.way == way:
                 entry.stale = True
@@ -466,14 +500,12 @@ class ReferenceModel:
                 continue
             made += 1
             positions = ROWS * WAYS // self.scrub_lanes
+            outvoted_way = self._vote(set_index)
 
-            # Vote the set's tag row and rewrite an outvoted copy
-            if any(key[0] == set_index for key in self.tag_copies):
-                self._vote(set_index, scrubber=True)
-                for key in [key for key in self.tag_copies if key[0] == set_index]:
-                    del self.tag_copies[key]
-
+            # Decode the words of valid ways only
             for way in lanes:
+                if not self.tags[set_index][way].valid:
+                    continue
                 stored = self.data[row][way]
                 if stored.pattern_weight >= 4:
                     raise Unpredictable(f"row {row} way {way} holds {stored.pattern_weight} bad bits")
@@ -482,6 +514,11 @@ class ReferenceModel:
                 elif stored.pattern_weight:
                     self.data[row][way] = Word(stored.value, 0)
                     self._corrected(set_index, way, row, scrubber=True)
+
+            # Rewrite every field of the tag row from the vote
+            self._tag_repair(set_index, outvoted_way, scrubber=True)
+            for key in [key for key in self.tag_copies if key[0] == set_index]:
+                del self.tag_copies[key]
         return made
 
     def _advance_scrub(self):
@@ -498,6 +535,7 @@ class ReferenceModel:
         if self.in_reset:
             return
         self.entries = []
+        self.places = []
         self.mbist_result = failing_macros & 0x7FF
         self.mbist_done = True
         self._clear_cache()
@@ -515,6 +553,8 @@ class ReferenceModel:
             self._write_control(value & 0x1F)
         elif address in WIDTHS:
             self.registers[address] = value & WIDTHS[address]
+        if address in (CONTROL, RETIRE_THRESHOLD):
+            self._retire_due()
 
     def _write_control(self, value):
         before = self.registers[CONTROL]
