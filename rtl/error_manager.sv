@@ -51,7 +51,7 @@ module error_manager
     logic [1:0] way;
     logic [3:0] failures;
     logic [1:0] word;
-    logic       rewritten;
+    logic [1:0] rewrites;
   } place_t;
 
   typedef struct packed {
@@ -63,7 +63,7 @@ module error_manager
   pointer_t     pointer;
   pointer_t     pointer_next;
   error_entry_t [ERROR_DEPTH-1:0] queue;
-  // The queued clobber bits are unused, because the marks below carry them on
+  // The queued clobber bits are unused, because the write counts below carry them on
   // verilator lint_off UNUSEDSIGNAL
   error_entry_t head;
   // verilator lint_on UNUSEDSIGNAL
@@ -90,42 +90,63 @@ module error_manager
 
   assign head = queue[pointer.read_index];
 
-  // Mark the ways of each queued entry whose word was written, or whose way
-  // was retired, after the lookup read it. A retirement that lands while a
-  // lookup of its set is in P4 or P5 reaches that lookup's entry through the
-  // landed record.
+  // Count, up to 3, the writes that reach each queued entry's word in each
+  // way after its lookup read it, and mark the ways retired since. A
+  // retirement that lands while a lookup of its set is in P4 or P5 reaches
+  // that lookup's entry through the landed record.
   retire_t    retire;
   retire_t    landed;
-  logic [3:0] push_rewritten;
-  logic [3:0] push_retired;
-  logic [3:0] head_rewritten;
-  logic [3:0] head_retired;
-  logic [ERROR_DEPTH-1:0][3:0] rewritten;
-  logic [ERROR_DEPTH-1:0][3:0] retired;
+  logic [3:0]      push_word_writes;
+  logic [3:0][1:0] push_writes;
+  logic [3:0]      push_retired;
+  logic [3:0]      head_word_writes;
+  logic [3:0][1:0] head_writes;
+  logic [3:0]      head_retired;
+  logic [ERROR_DEPTH-1:0][3:0][1:0] writes;
+  logic [ERROR_DEPTH-1:0][3:0]      retired;
+
+  function automatic logic [1:0] count_write(logic [1:0] count, logic write);
+    return write && count != 2'd3 ? count + 2'd1 : count;
+  endfunction
 
   function automatic logic [3:0] retired_ways(retire_t record, logic [7:0] set);
     return record.valid && record.set == set ? 4'b0001 << record.way : 4'b0000;
   endfunction
 
-  assign push_rewritten = push_error.data_clobber | data_writes(p0, push_error.row);
+  assign push_word_writes = data_writes(p0, push_error.row);
   assign push_retired = retired_ways(retire, push_error.row[9:2]) | retired_ways(landed, push_error.row[9:2]);
 
+  for (genvar way = 0; way < 4; way++) begin : gen_push_way
+    assign push_writes[way] = count_write({1'b0, push_error.data_clobber[way]}, push_word_writes[way]);
+  end
+
   for (genvar i = 0; i < ERROR_DEPTH; i++) begin : gen_mark
+    logic [3:0] word_writes;
+
+    assign word_writes = data_writes(p0, queue[i].row);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        rewritten[i] <= '0;
+        writes[i] <= '0;
         retired[i] <= '0;
       end else if (push && pointer.write_index == 2'(i)) begin
-        rewritten[i] <= push_rewritten;
+        writes[i] <= push_writes;
         retired[i] <= push_retired;
       end else begin
-        rewritten[i] <= rewritten[i] | data_writes(p0, queue[i].row);
+        for (int way = 0; way < 4; way++) begin
+          writes[i][way] <= count_write(writes[i][way], word_writes[way]);
+        end
         retired[i] <= retired[i] | (retire_done ? retired_ways(retire, queue[i].row[9:2]) : 4'b0000);
       end
     end
   end
 
-  assign head_rewritten = rewritten[pointer.read_index] | data_writes(p0, head.row);
+  assign head_word_writes = data_writes(p0, head.row);
+
+  for (genvar way = 0; way < 4; way++) begin : gen_head_way
+    assign head_writes[way] = count_write(writes[pointer.read_index][way], head_word_writes[way]);
+  end
+
   assign head_retired = retired[pointer.read_index] | retired_ways(retire, head.row[9:2]);
 
   // Parts of the head entry still to log: each lane, then the tag copy
@@ -175,7 +196,7 @@ module error_manager
     logic [1:0] kind;
     logic [1:0] way;
     logic [9:0] row;
-    logic       rewritten;
+    logic [1:0] writes;
     logic       retired;
   } logged_t;
 
@@ -204,7 +225,7 @@ module error_manager
   assign logged_next.kind = data_part ? data_kind : ERROR_TAG_COPY;
   assign logged_next.way = data_part ? data_way : head.tag_way;
   assign logged_next.row = data_part ? head.row : {head.row[9:2], 2'b00};
-  assign logged_next.rewritten = head_rewritten[data_way];
+  assign logged_next.writes = head_writes[data_way];
   assign logged_next.retired = head_retired[data_way];
 
   tmr_reg #(.WIDTH($bits(logged_t))) u_logged (
@@ -236,8 +257,8 @@ module error_manager
   logic [1:0]   front_index;
   logic         matched;
   logic         repeated;
-  logic         logged_rewritten;
-  logic [3:0]   logged_writes;
+  logic [1:0]   logged_writes;
+  logic [3:0]   logged_word_writes;
   logic         place_disagree;
   logic         landed_disagree;
 
@@ -253,9 +274,7 @@ module error_manager
 
     always_comb begin
       place_written[i] = place[i];
-      if (word_writes[place[i].way]) begin
-        place_written[i].rewritten = 1'b1;
-      end
+      place_written[i].rewrites = count_write(place[i].rewrites, word_writes[place[i].way]);
     end
   end
 
@@ -284,13 +303,14 @@ module error_manager
     end
   end
 
-  // A failure of the word that last failed counts again only once that word
-  // has been written since, and not by a write that followed this lookup
+  // A failure of the word that last failed counts again only when that word
+  // was written between the two lookups, that is when more writes reached it
+  // after the counted lookup than after this one
   assign matched = |place_match;
-  assign logged_writes = data_writes(p0, logged.row);
-  assign logged_rewritten = logged.rewritten | logged_writes[logged.way];
+  assign logged_word_writes = data_writes(p0, logged.row);
+  assign logged_writes = count_write(logged.writes, logged_word_writes[logged.way]);
   assign repeated = matched && place[match_index].word == logged.row[1:0]
-                    && (!place_written[match_index].rewritten || logged_rewritten);
+                    && place_written[match_index].rewrites <= logged_writes;
 
   always_comb begin
     place_next = place_written;
@@ -315,7 +335,7 @@ module error_manager
       if (!repeated) begin
         place_next[0].failures = place_next[0].failures == 4'hF ? 4'hF : place_next[0].failures + 4'd1;
         place_next[0].word = logged.row[1:0];
-        place_next[0].rewritten = logged_rewritten;
+        place_next[0].rewrites = logged_writes;
       end
     end
   end
