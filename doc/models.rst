@@ -388,38 +388,31 @@ The reference model also fixes these points of detail:
   way is counted and logged but retires nothing again. Such a failure comes
   only from a lookup that was already in the pipeline when the retirement
   landed, so the model never meets one.
+- A write or scrub lookup whose word fails is counted by its place before
+  its own write-back, and that write-back then counts as the rewrite of the
+  word. Every failure of one lookup is placed before any retirement it
+  causes, so two scrub lanes that both reach the threshold retire newest
+  first.
 - MBIST clears the error manager's places. The model keeps the round-robin
   pointer, whose value after MBIST is free in the chip. ``MBIST_START``
   written while the core is in reset is ignored.
 
-The reference model differs from the chip in three points, which a bench
-that compares the two must allow for:
-
-- An invalidate, including the one after an uncorrectable word, also
-  repairs an outvoted copy elsewhere in its way's field.
-- A read of a pending line while the table is full is answered with
-  reason 0, where the chip gives reason 1.
-- A place counts every failure, including a repeated failure of a word
-  that has not been rewritten since.
-
 Tests
 -----
 
-``tests/model/test_reference.py`` holds 44 scenarios: normal operation,
+``tests/model/test_reference.py`` holds 54 scenarios: normal operation,
 every row of the collision table that has an outcome in request order, the
+order of the miss reasons, the tag bits that each kind of tag write
+repairs, the counting, order and freeing of the error manager's places, the
 error, retirement, register, reset and MBIST cases of the design review, and
 the three cases above in request order. The scrubber's effect on read-hit
-latency is left to the bench. Each runs in well under a second. Run them with either command::
+latency is left to the bench. Each runs in well under a second. Run them with
+either command::
 
     python3 tests/model/run.py
     python3 -m pytest tests/model
 
-=================================  ======================
-Command                            Result
-=================================  ======================
-``python3 tests/model/run.py``     44 passed, 0 failed
-``python3 -m pytest tests/model``  44 passed in 0.55 s
-=================================  ======================
+The runner prints one line a scenario and ends with ``54 passed, 0 failed``.
 
 With the round-robin pointer left in place in a scratch copy of the
 reference model, ``test_victim_lowest_invalid_then_round_robin`` fails.

@@ -140,7 +140,9 @@ class Entry:
 class Place:
     set: int
     way: int
+    row: int
     failures: int = 0
+    rewritten: bool = False
 
 
 def split_word_address(address):
@@ -233,6 +235,7 @@ class ReferenceModel:
         outvoted_way = self._vote(set_index)
         response = self._read_lookup(address, tag, set_index, word)
         self._tag_repair(set_index, outvoted_way, scrubber=False)
+        self._retire_due()
         return response
 
     def _read_lookup(self, address, tag, set_index, word):
@@ -253,12 +256,12 @@ class ReferenceModel:
             self._count("READ_HITS")
             return Response(HIT, address, data=stored.value, corrected=corrected)
 
-        # Miss: the lowest reason number that applies, where the chip gives 1 before 0
+        # Miss: a pending line before a full table, and a full table before no usable way
         line = address >> 2
-        if len(self.entries) == ENTRIES:
-            return Response(MISS_NO_FILL, address, reason=TABLE_FULL)
         if self._entry(line) is not None:
             return Response(MISS_NO_FILL, address, reason=LINE_PENDING)
+        if len(self.entries) == ENTRIES:
+            return Response(MISS_NO_FILL, address, reason=TABLE_FULL)
         victim = self._victim(set_index)
         if victim is None:
             return Response(MISS_NO_FILL, address, reason=NO_USABLE_WAY)
@@ -273,6 +276,7 @@ class ReferenceModel:
         outvoted_way = self._vote(set_index)
         self._write_lookup(address, value, mask, tag, set_index, word)
         self._tag_repair(set_index, outvoted_way, scrubber=False)
+        self._retire_due()
         return None
 
     def _write_lookup(self, address, value, mask, tag, set_index, word):
@@ -290,6 +294,10 @@ class ReferenceModel:
             self._uncorrectable(set_index, way, row, scrubber=False)
             return
 
+        # Place the old word's failure before the write-back rewrites the word
+        if stored.pattern_weight > 0:
+            self._corrected(set_index, way, row, scrubber=False)
+
         # Merge into a corrected old word too, before any retirement it causes
         merged = stored.value
         for byte in range(8):
@@ -297,9 +305,8 @@ class ReferenceModel:
                 byte_mask = 0xFF << 8 * byte
                 merged = merged & ~byte_mask | value & byte_mask
         self.data[row][way] = Word(merged & WORD_MASK, self._take_data_injection())
+        self._rewritten(set_index, way, row)
         self._count("WRITE_HITS")
-        if stored.pattern_weight > 0:
-            self._corrected(set_index, way, row, scrubber=False)
 
     def fill(self, line, words):
         if self._discard(FILL):
@@ -319,6 +326,7 @@ class ReferenceModel:
         for word in range(WORDS):
             pattern = self._take_data_injection() if word == 0 else 0
             self.data[set_index * WORDS + word][way] = Word(words[word] & WORD_MASK, pattern)
+            self._rewritten(set_index, way, set_index * WORDS + word)
         self.tags[set_index][way] = Tag(tag, valid=True)
         self._write_tag_bits(set_index, way, FIELD_BITS)
         self._take_tag_injection(set_index, way)
@@ -386,11 +394,10 @@ class ReferenceModel:
                 return way
         return None
 
-    # Write the whole field, where the chip writes the valid bit alone and keeps
-    # the rest of an outvoted copy
+    # Write the valid bit alone, so an outvoted copy of the other bits stays
     def _invalidate_way(self, set_index, way):
         self.tags[set_index][way].valid = False
-        self._write_tag_bits(set_index, way, FIELD_BITS)
+        self._write_tag_bits(set_index, way, VALID_BIT)
 
     # Write some bits of a way's field in all three copies
     def _write_tag_bits(self, set_index, way, bits):
@@ -423,33 +430,43 @@ class ReferenceModel:
     def _corrected(self, set_index, way, row, scrubber):
         self._count("CORRECTED")
         self._log(LOG_CORRECTED, way, row, scrubber)
-        self._failure(set_index, way)
+        self._failure(set_index, way, row)
 
     def _uncorrectable(self, set_index, way, row, scrubber):
         self._count("UNCORRECTABLE")
         self._log(LOG_UNCORRECTABLE, way, row, scrubber)
         if self.tags[set_index][way].valid:
             self._invalidate_way(set_index, way)
-        self._failure(set_index, way)
+        self._failure(set_index, way, row)
 
-    # Error manager: follow the last four failing places, oldest first in the list
-    def _failure(self, set_index, way):
+    # Error manager: follow the last four failing places, newest first in the list.
+    # A retired place leaves the list, which matches the chip's first free entry.
+    def _failure(self, set_index, way, row):
         place = next((p for p in self.places if p.set == set_index and p.way == way), None)
         if place is None:
-            place = Place(set_index, way)
-            self.places = (self.places + [place])[-PLACES:]
+            place = Place(set_index, way, row)
+            self.places = [place] + self.places[: PLACES - 1]
         else:
             self.places.remove(place)
-            self.places.append(place)
+            self.places.insert(0, place)
+            if place.row == row and not place.rewritten:
+                return
         place.failures += 1
-        self._retire_due()
+        place.row = row
+        place.rewritten = False
 
-    # Retire every place at the threshold, newest first, after a failure or a setting change
+    # Note a write of the word that a place last counted
+    def _rewritten(self, set_index, way, row):
+        for place in self.places:
+            if (place.set, place.way, place.row) == (set_index, way, row):
+                place.rewritten = True
+
+    # Retire every place at the threshold, newest first, after a lookup or a setting change
     def _retire_due(self):
         threshold = self.registers[RETIRE_THRESHOLD]
         if not self.registers[CONTROL] & RETIRE_ENABLE or not threshold:
             return
-        for place in reversed(list(self.places)):
+        for place in list(self.places):
             if place.failures >= threshold:
                 self.places.remove(place)
                 self._retire(place.set, place.way)
@@ -512,13 +529,15 @@ class ReferenceModel:
                 if stored.pattern_weight == 3:
                     self._uncorrectable(set_index, way, row, scrubber=True)
                 elif stored.pattern_weight:
-                    self.data[row][way] = Word(stored.value, 0)
                     self._corrected(set_index, way, row, scrubber=True)
+                    self.data[row][way] = Word(stored.value, 0)
+                    self._rewritten(set_index, way, row)
 
             # Rewrite every field of the tag row from the vote
             self._tag_repair(set_index, outvoted_way, scrubber=True)
             for key in [key for key in self.tag_copies if key[0] == set_index]:
                 del self.tag_copies[key]
+            self._retire_due()
         return made
 
     def _advance_scrub(self):

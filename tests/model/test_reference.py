@@ -76,6 +76,24 @@ def inject_data(model, pattern_low, check=0):
     model.register_write(INJECT_CONTROL, DATA_ARM)
 
 
+def inject_tag(model, pattern, copy):
+    """Arm a tag injection, keeping an armed data injection."""
+    data_arm = model.register_read(INJECT_CONTROL) & DATA_ARM
+    model.register_write(INJECT_TAG, pattern)
+    model.register_write(INJECT_CONTROL, data_arm | TAG_ARM | copy << 2)
+
+
+def upset(model, tag, set_index, word):
+    """Rewrite a word with one bad bit."""
+    inject_data(model, 0x1)
+    model.write(word_address(tag, set_index, word), 0x5A)
+
+
+def fail(model, tag, set_index, word):
+    """Read a word that holds one bad bit."""
+    assert model.read(word_address(tag, set_index, word)).corrected
+
+
 # Normal operation
 
 def test_miss_fill_then_hit():
@@ -231,8 +249,23 @@ def test_table_full():
     assert response.reason == TABLE_FULL
     assert model.register_read(STATUS) >> 8 & 0xF == 8
 
-    # Full table outranks a pending line
-    assert model.read(word_address(1, 0)).reason == TABLE_FULL
+    # A pending line outranks a full table
+    assert model.read(word_address(1, 0)).reason == LINE_PENDING
+
+
+def test_miss_reason_order():
+    model = ReferenceModel()
+    assert [model.read(word_address(tag, 5)).way for tag in range(4)] == [0, 1, 2, 3]
+
+    # Pending line before no usable way
+    assert model.read(word_address(2, 5, 1)).reason == LINE_PENDING
+    assert model.read(word_address(4, 5)).reason == NO_USABLE_WAY
+
+    # Full table before no usable way, pending line before both
+    for set_index in range(4):
+        assert model.read(word_address(1, set_index)).kind == MISS_FILL
+    assert model.read(word_address(4, 5)).reason == TABLE_FULL
+    assert model.read(word_address(2, 5, 3)).reason == LINE_PENDING
 
 
 def test_no_usable_way_when_all_reserved():
@@ -300,13 +333,73 @@ def test_tag_copy_outvoted_until_scrubbed():
 
 def test_tag_write_repairs_outvoted_copy():
     model = ReferenceModel()
-    model.register_write(INJECT_TAG, 0x8000)
-    model.register_write(INJECT_CONTROL, TAG_ARM)
+    inject_tag(model, 0x4000, 0)
     install(model, 1, 0)
     model.invalidate(line_address(1, 0))
     assert model.counter("TAG_REPAIRS") == 1
     model.read(word_address(1, 0))
     assert model.counter("TAG_REPAIRS") == 1
+
+
+def test_invalidate_keeps_outvoted_tag_bits():
+    model = ReferenceModel()
+    inject_tag(model, 0x0001, 1)
+    assert install(model, 1, 0) == 0
+    stored(model, 1, 0)
+    assert model.counter("TAG_REPAIRS") == 1
+
+    # The invalidate writes the valid bit alone
+    model.invalidate(line_address(1, 0))
+    assert model.counter("TAG_REPAIRS") == 2
+    assert model.read(word_address(1, 0)).way == 0
+    assert model.counter("TAG_REPAIRS") == 3
+
+    # The fill writes the whole field
+    model.fill(line_address(1, 0), line_words(1))
+    assert stored(model, 1, 0) == line_words(1)[0]
+    assert model.counter("TAG_REPAIRS") == 3
+
+
+def test_uncorrectable_word_keeps_outvoted_tag_bits():
+    model = ReferenceModel()
+    model.register_write(RETIRE_THRESHOLD, 0)
+    inject_data(model, 0x7)
+    inject_tag(model, 0x0002, 0)
+    install(model, 1, 0)
+    assert model.read(word_address(1, 0)).reason == UNCORRECTABLE_WORD
+    assert model.counter("TAG_REPAIRS") == 1
+    assert model.register_read(ERROR_LOG0) >> 28 & 0x3 == 3
+    assert model.register_read(ERROR_LOG0 + 1) >> 28 & 0x3 == 2
+
+    # A write miss votes the set, and the scrubber rewrites the row
+    model.write(word_address(2, 0), 1)
+    assert model.counter("TAG_REPAIRS") == 2
+    assert model.scrub(1) == 1
+    assert model.counter("TAG_REPAIRS") == 3
+    model.write(word_address(2, 0), 1)
+    assert model.counter("TAG_REPAIRS") == 3
+
+
+def test_retirement_keeps_outvoted_tag_bits():
+    model = ReferenceModel()
+    model.register_write(RETIRE_THRESHOLD, 1)
+    inject_data(model, 0x1)
+    inject_tag(model, 0x0004, 2)
+    install(model, 1, 0)
+    fail(model, 1, 0, 0)
+    assert model.counter("WAYS_RETIRED") == 1
+    assert model.counter("TAG_REPAIRS") == 1
+
+    # No fill reaches the retired way, so its copy stays until the scrubber
+    assert install(model, 2, 0) == 1
+    assert model.counter("TAG_REPAIRS") == 2
+    stored(model, 2, 0)
+    assert model.counter("TAG_REPAIRS") == 3
+    assert model.register_read(ERROR_LOG0) >> 24 & 0x3 == 0
+    model.scrub(1)
+    assert model.counter("TAG_REPAIRS") == 4
+    stored(model, 2, 0)
+    assert model.counter("TAG_REPAIRS") == 4
 
 
 def test_scrubber_skips_pending_set():
@@ -391,15 +484,132 @@ def test_retirement_threshold():
     model = ReferenceModel()
     model.register_write(RETIRE_THRESHOLD, 2)
     way = install(model, 1, 4)
-    inject_data(model, 0x1)
-    model.write(word_address(1, 4), 3)
-    assert model.read(word_address(1, 4)).corrected
+    upset(model, 1, 4, 0)
+    fail(model, 1, 4, 0)
     assert model.counter("WAYS_RETIRED") == 0
-    assert model.read(word_address(1, 4)).corrected
+    upset(model, 1, 4, 1)
+    fail(model, 1, 4, 1)
     assert model.counter("WAYS_RETIRED") == 1
     assert model.register_read(RETIRE_LOG) == 1 << 31 | way << 24 | 4
     assert [install(model, tag, 4) for tag in (1, 5, 6)] == [1, 2, 3]
     assert model.read(word_address(8, 4)).way == 1
+
+
+def test_repeated_failure_counts_once():
+    model = ReferenceModel()
+    model.register_write(RETIRE_THRESHOLD, 2)
+    install(model, 1, 0)
+    upset(model, 1, 0, 0)
+    fail(model, 1, 0, 0)
+    fail(model, 1, 0, 0)
+    assert model.counter("WAYS_RETIRED") == 0
+
+    # The scrub lookup reads the same upset before its write-back
+    assert model.scrub(1) == 1
+    assert model.counter("CORRECTED") == 3
+    assert model.counter("WAYS_RETIRED") == 0
+
+
+def test_failure_of_another_word_counts():
+    model = ReferenceModel()
+    model.register_write(RETIRE_THRESHOLD, 3)
+    install(model, 1, 4)
+    upset(model, 1, 4, 0)
+    upset(model, 1, 4, 1)
+    fail(model, 1, 4, 0)
+    fail(model, 1, 4, 0)
+    fail(model, 1, 4, 1)
+    assert model.counter("WAYS_RETIRED") == 0
+
+    # Word 1 is now the held word, so word 0 counts again
+    fail(model, 1, 4, 0)
+    assert model.counter("WAYS_RETIRED") == 1
+
+
+def test_failure_counts_again_after_rewrite():
+    model = ReferenceModel()
+    model.register_write(RETIRE_THRESHOLD, 2)
+
+    # Host write: its own old word fails first, then the write-back rewrites it
+    install(model, 1, 4)
+    upset(model, 1, 4, 0)
+    fail(model, 1, 4, 0)
+    fail(model, 1, 4, 0)
+    upset(model, 1, 4, 0)
+    assert model.counter("CORRECTED") == 3
+    assert model.counter("WAYS_RETIRED") == 0
+    fail(model, 1, 4, 0)
+    assert model.counter("WAYS_RETIRED") == 1
+
+    # Fill: an invalidate leaves the word, the next fill rewrites it
+    inject_data(model, 0x1)
+    assert install(model, 1, 5) == 0
+    fail(model, 1, 5, 0)
+    fail(model, 1, 5, 0)
+    model.invalidate(line_address(1, 5))
+    inject_data(model, 0x1)
+    assert install(model, 1, 5) == 0
+    assert model.counter("WAYS_RETIRED") == 1
+    fail(model, 1, 5, 0)
+    assert model.counter("WAYS_RETIRED") == 2
+    assert model.register_read(RETIRE_LOG) == 1 << 31 | 0 << 24 | 5
+
+
+def test_uncounted_failure_moves_place_to_front():
+    model = ReferenceModel()
+    model.register_write(RETIRE_THRESHOLD, 2)
+    for tag in range(4):
+        assert install(model, tag, 1) == tag
+        upset(model, tag, 1, 0)
+        fail(model, tag, 1, 0)
+
+    # Way 0 goes to the front, so the new place drops way 1
+    fail(model, 0, 1, 0)
+    install(model, 1, 2)
+    upset(model, 1, 2, 0)
+    fail(model, 1, 2, 0)
+    upset(model, 0, 1, 1)
+    fail(model, 0, 1, 1)
+    assert model.counter("WAYS_RETIRED") == 1
+    assert model.register_read(RETIRE_LOG) == 1 << 31 | 0 << 24 | 1
+    upset(model, 1, 1, 1)
+    fail(model, 1, 1, 1)
+    assert model.counter("WAYS_RETIRED") == 1
+
+
+def test_new_place_takes_freed_entry():
+    model = ReferenceModel()
+    model.register_write(RETIRE_THRESHOLD, 2)
+    for tag in range(4):
+        install(model, tag, 1)
+        upset(model, tag, 1, 0)
+        fail(model, tag, 1, 0)
+    upset(model, 3, 1, 1)
+    fail(model, 3, 1, 1)
+    assert model.counter("WAYS_RETIRED") == 1
+
+    # The new place fills the freed entry and the oldest place stays
+    install(model, 1, 2)
+    upset(model, 1, 2, 0)
+    fail(model, 1, 2, 0)
+    upset(model, 0, 1, 1)
+    fail(model, 0, 1, 1)
+    assert model.counter("WAYS_RETIRED") == 2
+    assert model.register_read(RETIRE_LOG) == 1 << 31 | 0 << 24 | 1
+
+
+def test_two_lane_failures_retire_newest_first():
+    model = ReferenceModel(scrub_lanes=2)
+    model.register_write(RETIRE_THRESHOLD, 1)
+    for tag in range(2):
+        install(model, tag, 0)
+        upset(model, tag, 0, 0)
+
+    # Both lanes are placed first, then lane 1's newer place retires
+    assert model.scrub(1) == 1
+    assert model.counter("WAYS_RETIRED") == 2
+    assert model.register_read(RETIRE_LOG) == 1 << 31 | 0 << 24 | 0
+    assert model.register_read(ERROR_LOG0) >> 24 & 0x3 == 1
 
 
 def test_retirement_off():
