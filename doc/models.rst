@@ -406,11 +406,10 @@ order of the miss reasons, the tag bits that each kind of tag write
 repairs, the counting, order and freeing of the error manager's places, the
 error, retirement, register, reset and MBIST cases of the design review, and
 the three cases above in request order. The scrubber's effect on read-hit
-latency is left to the bench. Each runs in well under a second. Run them with
-either command::
+latency is left to the bench. Each runs in well under a second. Run them
+with::
 
     python3 tests/model/run.py
-    python3 -m pytest tests/model
 
 The runner prints one line a scenario and ends with ``54 passed, 0 failed``.
 
