@@ -94,7 +94,7 @@
       "+test=collide",
       "+test=resets",
       "+test=errors",
-      "+test=retire",
+      "+test=retire+places",
       "+test=pending",
       "+test=mbist",
       "+test=scrub",

@@ -507,7 +507,10 @@ module colfax_l2c_tb;
   logic [31:0] spi_write_value = '0;
   int          spi_edges = 0;
   logic [31:0] spi_read_value = '0;
+  logic [31:0] spi_ignored;
   realtime     spi_last_edge = 0.0;
+  bit          spi_keep_select = 1'b0;
+  bit          spi_shifted = 1'b0;
 
   initial begin : spi_master
     logic [47:0] out_bits;
@@ -517,6 +520,7 @@ module colfax_l2c_tb;
       total = spi_is_read ? 48 : 40;
       out_bits = spi_is_read ? {1'b1, spi_address, 40'h0} : {1'b0, spi_address, spi_write_value, 8'h0};
       spi_read_value = '0;
+      spi_shifted = 1'b0;
       spi_cs_n = 1'b0;
       spi_mosi = out_bits[47];
       #(SPI_SELECT_SETUP);
@@ -533,7 +537,9 @@ module colfax_l2c_tb;
       end
 
       // Hold the select after a complete write so that it can land
+      spi_shifted = 1'b1;
       if (!spi_is_read && spi_edges >= total) #(SPI_WRITE_HOLD - 2.0 * SPI_HALF);
+      wait (!spi_keep_select);
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
       #(SPI_DESELECT);
@@ -548,6 +554,7 @@ module colfax_l2c_tb;
     spi_address = address;
     spi_write_value = write_value;
     spi_edges = edges;
+    spi_shifted = 1'b0;
     spi_request = 1'b1;
     wait (!spi_request);
     read_value = spi_read_value;
@@ -606,6 +613,7 @@ module colfax_l2c_tb;
     model.log_known = 1'b1;
     read_register(REG_RETIRE_LOG, value);
     if (value != model.retire_log) fail($sformatf("RETIRE_LOG reads %h, expected %h", value, model.retire_log));
+    model.retire_log = value;
   endtask
 
   task automatic check_pending_count();
@@ -837,6 +845,36 @@ module colfax_l2c_tb;
       note($sformatf("first read sent %0.1f ns after rx_ready rose", first_message.start_time - ready_rise_time));
       if (first_message.start_time - ready_rise_time > LINK_PERIOD + 0.5) fail("bench: first read after chip reset was late");
     end
+  endtask
+
+  // Chip reset with the link idle, in two halves so that SPI transfers can run while rst_n is low
+  task automatic hold_chip_reset();
+    mark_outstanding_optional();
+    rst_n = 1'b0;
+    if (ready_high_launch > last_link_edge - LINK_PERIOD) ready_high_launch = last_link_edge - LINK_PERIOD;
+    response_words_left = 0;
+    response_known = 1'b0;
+    ready_level = 1'b0;
+  endtask
+
+  task automatic release_chip_reset(output realtime release_time);
+    model.chip_reset();
+    discard_mode = 0;
+    drop_optional("the chip reset");
+    rst_n = 1'b1;
+    release_time = $realtime;
+  endtask
+
+  // Wait for rx_ready after a reset, and record a failure rather than stop the run if it stays low
+  task automatic ready_after_reset(realtime release_time, string what, output bit risen);
+    realtime limit;
+    limit = $realtime + 3.0 * CLEAR_CYCLES * period_ns + 10000.0;
+    while (!ready_level && $realtime < limit) @(posedge rx_clk);
+    risen = ready_level;
+    if (!risen)
+      fail($sformatf("rx_ready still low %0.1f us after %s", ($realtime - release_time) / 1000.0, what));
+    else if (ready_rise_time - release_time < CLEAR_CYCLES * period_ns)
+      fail($sformatf("rx_ready rose %0.1f ns after %s, before the %0d-cycle clear", ready_rise_time - release_time, what, CLEAR_CYCLES));
   endtask
 
   // Initial chip reset with every input at rest
@@ -1504,6 +1542,64 @@ module colfax_l2c_tb;
     settle();
     cache_line(line_address(9, 150));
     check_counters();
+
+    note("SPI write kept selected across a chip reset");
+    spi_write_across_reset(REG_SCRUB_GAP, 32'h0000_5678, 1'b0);
+    expect_register(REG_SCRUB_GAP, 32'h0, 32'hFFFF_FFFF, "SCRUB_GAP written before a chip reset, spi_cs_n low through it");
+    check_counters();
+
+    note("CORE_RESET written over SPI and kept selected across a chip reset");
+    spi_write_across_reset(REG_CONTROL, 32'h0000_0019, 1'b0);
+    expect_register(REG_CONTROL, 32'h18, 32'hFFFF_FFFF, "CONTROL written 0x19 before a chip reset, spi_cs_n low through it");
+    expect_register(REG_STATUS, 32'h0, 32'h1, "STATUS core in reset after the chip reset");
+    if (!ready_level) begin
+      write_register(REG_CONTROL, 32'h18);
+      wait_ready(1'b1, 60000.0, "after clearing CORE_RESET");
+    end
+
+    note("SPI write sent whole while rst_n is low");
+    spi_write_across_reset(REG_SCRUB_GAP, 32'h0000_9ABC, 1'b1);
+    expect_register(REG_SCRUB_GAP, 32'h0, 32'hFFFF_FFFF, "SCRUB_GAP written while rst_n was low");
+    cache_line(line_address(9, 151));
+    check_counters();
+  endtask
+
+  // Write a register with spi_cs_n kept low after bit 40 and pulse rst_n 2 us later, or send the whole
+  // write while rst_n is low. Either way the chip must leave reset with every register at its reset value.
+  task automatic spi_write_across_reset(logic [6:0] address, logic [31:0] value, bit during_reset);
+    realtime release_time;
+    bit risen;
+    settle();
+    spi_keep_select = 1'b1;
+    if (during_reset) begin
+      hold_chip_reset();
+      #(300.0);
+    end
+    spi_shifted = 1'b0;
+    fork
+      spi_transfer(1'b0, address, value, 40, spi_ignored);
+    join_none
+    wait (spi_shifted);
+    if (during_reset) begin
+      #(SPI_WRITE_HOLD);
+      release_chip_reset(release_time);
+      #(2000.0);
+      spi_keep_select = 1'b0;
+      wait (!spi_request);
+      ready_after_reset(release_time, "a chip reset with an SPI write sent during it", risen);
+    end else begin
+      #(2000.0);
+      model.register_written(address, value);
+      if (address == REG_CONTROL && value[0]) wait_ready(1'b0, 4000.0, "CORE_RESET written with spi_cs_n held low");
+      hold_chip_reset();
+      #(700.0);
+      release_chip_reset(release_time);
+      ready_after_reset(release_time, "a chip reset with spi_cs_n held low", risen);
+      spi_keep_select = 1'b0;
+      wait (!spi_request);
+    end
+    note($sformatf("register %h written %s, spi_cs_n raised %0.1f us after rst_n rose", address,
+                   during_reset ? "while rst_n was low" : "2 us before rst_n fell", ($realtime - release_time) / 1000.0));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1737,6 +1833,11 @@ module colfax_l2c_tb;
     end
   endtask
 
+  // Fail words of a line once each, every one with its own injected bit, so that each failure counts
+  task automatic fail_words(logic [21:0] line, int first_word, int words);
+    for (int word = first_word; word < first_word + words; word++) fail_word({line, 2'(word)}, 1);
+  endtask
+
   task automatic quiet_core_reset();
     set_control(model.control | CONTROL_CORE_RESET);
     wait_ready(1'b0, 4000.0, "core reset");
@@ -1758,7 +1859,7 @@ module colfax_l2c_tb;
     line = line_address(30, 20);
     cache_line(line);
     way = model.find_way(line);
-    fail_word({line, 2'd0}, 4);
+    fail_words(line, 0, 4);
     check_counter(CNT_WAYS_RETIRED);
     check_logs();
     if (!model.retired[20][way]) fail("bench: way not retired in the model");
@@ -1811,7 +1912,8 @@ module colfax_l2c_tb;
     line = line_address(30, 24);
     cache_line(line);
     way = model.find_way(line);
-    fail_word({line, 2'd1}, 1);
+    fail_word({line, 2'd2}, 1);
+    inject_by_write({line, 2'd1}, 64'h0000_0000_0000_0008, 15'h0);
     void'(send_write({line, 2'd1}, 8'h18, 64'h0000_0055_AA00_0000));
     settle();
     message = send_read({line, 2'd1});
@@ -1836,8 +1938,7 @@ module colfax_l2c_tb;
     cache_line(other);
     fail_word({other, 2'd2}, 1);
     check_counter(CNT_WAYS_RETIRED);
-    void'(send_read({other, 2'd2}));
-    settle();
+    fail_word({other, 2'd3}, 1);
     check_counter(CNT_WAYS_RETIRED);
     check_logs();
 
@@ -1846,7 +1947,7 @@ module colfax_l2c_tb;
     cache_line(line);
     way = model.find_way(line);
     if (way != 0) fail($sformatf("line went to way %0d after MBIST", way));
-    fail_word({line, 2'd3}, 2);
+    fail_words(line, 2, 2);
     message = send_read({line, 2'd3});
     settle();
     require_outcome(message, OUTCOME_MISS_FILL, "read after the second retirement");
@@ -2302,13 +2403,13 @@ module colfax_l2c_tb;
     for (int set = 0; set < 256; set += 32) begin
       model.count(CNT_CORRECTED);
       way = model.find_way(line_address(6, set + 3));
-      model.bad_bits[(set + 3) * 4][way] = 0;
+      model.rewrite_word((set + 3) * 4, way);
     end
     model.count(CNT_CORRECTED);
-    model.bad_bits[200 * 4 + 2][model.find_way(line)] = 0;
+    model.rewrite_word(200 * 4 + 2, model.find_way(line));
     for (int way_index = 0; way_index < 4; way_index++) begin
       model.count(CNT_CORRECTED);
-      model.bad_bits[205 * 4 + 1][way_index] = 0;
+      model.rewrite_word(205 * 4 + 1, way_index);
     end
     model.log_known = 1'b0;
     check_counter(CNT_CORRECTED);
@@ -2331,7 +2432,7 @@ module colfax_l2c_tb;
     set_control(CONTROL_RETIRE_ENABLE);
     settle();
     model.count(CNT_CORRECTED);
-    model.bad_bits[201 * 4 + 1][model.find_way(line_address(8, 201))] = 0;
+    model.rewrite_word(201 * 4 + 1, model.find_way(line_address(8, 201)));
     model.count(CNT_UNCORRECTABLE);
     model.valid[202][model.find_way(dead_line)] = 1'b0;
     check_counter(CNT_CORRECTED);
@@ -2349,6 +2450,11 @@ module colfax_l2c_tb;
   //--------------------------------------------------------------------------
   // flow
   //--------------------------------------------------------------------------
+  // At the bench's clocks the chip takes ten read hits while tx_ready is low, so with twelve ahead the
+  // eleventh waits in the core and the rest of the stream waits behind it
+  localparam int HELD_LEAD = 12;
+  localparam int HELD_COUNTERS = 5;
+
   task automatic test_flow();
     host_request tail[$];
     host_request message;
@@ -2412,6 +2518,76 @@ module colfax_l2c_tb;
     read_line(line_address(14, 162));
     settle();
     check_counters();
+
+    note("core reset with a stream held in the chip by tx_ready low");
+    line = line_address(15, 163);
+    core_reset_held(line, 20, MSG_READ, 0);
+    core_reset_held(line, HELD_LEAD, MSG_WRITE, 4);
+    core_reset_held(line, HELD_LEAD, MSG_FILL, 2);
+    check_counters();
+  endtask
+
+  // Hold tx_ready low, send lead reads of a cached line and a tail of writes to it or of fills with no
+  // entry, and set CORE_RESET 100 link cycles later. Every message that was sent must be received or
+  // discarded whole, so the flits that the counters account for must equal the flits sent.
+  task automatic core_reset_held(logic [21:0] line, int lead, int kind, int tail);
+    host_request messages[$];
+    int counters[HELD_COUNTERS] = '{CNT_READS, CNT_WRITES, CNT_FILLS, CNT_FILLS_DROPPED, CNT_FLITS_DISCARDED};
+    int flits[HELD_COUNTERS] = '{1, 4, 9, 9, 1};
+    int start_values[HELD_COUNTERS];
+    int change[HELD_COUNTERS];
+    int sent_flits;
+    int counted_flits;
+    logic [31:0] value;
+    string kinds[3] = '{"reads", "writes", "fills"};
+
+    // The reads must all be hits, whose responses fill the transmit side
+    ensure_cached(line);
+    settle();
+    foreach (counters[index]) begin
+      read_register(REG_COUNTER_BASE + 7'(counters[index]), value);
+      start_values[index] = int'(value[15:0]);
+    end
+    tx_ready_want = 1'b0;
+    wait_link_cycles(2);
+    discard_mode = 1;
+    for (int index = 0; index < lead; index++) messages.push_back(send_read({line, 2'(index)}));
+    for (int index = 0; index < tail; index++) begin
+      if (kind == MSG_WRITE) messages.push_back(send_write({line, 2'(index)}, 8'hFF, 64'hC0DE_0000_0000_0000 | 64'(index)));
+      else messages.push_back(send_fill(line_address(16 + index, int'(line[7:0]))));
+    end
+    wait_link_cycles(100);
+    mark_outstanding_optional();
+    write_register(REG_CONTROL, model.control | CONTROL_CORE_RESET);
+    wait_ready(1'b0, 4000.0, "core reset with the stream held");
+    wait_link_cycles(START_WINDOW + 20);
+    if (sending) fail("bench: message still being sent after the window");
+
+    // Drop what the window left unsent, then count what left the host
+    host_queue.delete();
+    sent_flits = 0;
+    foreach (messages[index]) if (messages[index].started) sent_flits += messages[index].length();
+    discard_mode = 2;
+    write_register(REG_CONTROL, model.control & ~CONTROL_CORE_RESET);
+    model.core_reset();
+    discard_mode = 0;
+    tx_ready_want = 1'b1;
+    wait_ready(1'b1, 60000.0, "after the core reset with the stream held");
+    drop_optional("the core reset with the stream held");
+    settle();
+
+    counted_flits = 0;
+    foreach (counters[index]) begin
+      read_register(REG_COUNTER_BASE + 7'(counters[index]), value);
+      change[index] = int'(value[15:0]) - start_values[index];
+      counted_flits += change[index] * flits[index];
+      model.adopt(counters[index], int'(value[15:0]));
+    end
+    note($sformatf("%0d reads and %0d %s held: %0d flits sent; READS +%0d, WRITES +%0d, FILLS +%0d, FILLS_DROPPED +%0d, FLITS_DISCARDED +%0d",
+                   lead, tail, kinds[kind], sent_flits, change[0], change[1], change[2], change[3], change[4]));
+    if (counted_flits != sent_flits)
+      fail($sformatf("core reset over %0d reads and %0d %s held by tx_ready: %0d flits sent, %0d received or discarded",
+                     lead, tail, kinds[kind], sent_flits, counted_flits));
   endtask
 
   //--------------------------------------------------------------------------
@@ -2852,8 +3028,9 @@ module colfax_l2c_tb;
     end
   endfunction
 
-  // Read A's bad word twice, the first read invalidating A and the second retiring way 0 at threshold 2,
-  // and read a clean word of A gap idle link cycles later
+  // Read A's two bad words, the first read invalidating A and the second retiring way 0 at threshold 2,
+  // and read a clean word of A gap idle link cycles later. The second failure is of another word, since
+  // a word that is not rewritten counts once at its place.
   task automatic lookup_between_slots(int set, int gap);
     logic [21:0] line;
     host_request first;
@@ -2868,11 +3045,14 @@ module colfax_l2c_tb;
     arm_changed(64'h0000_0000_0001_0101, 15'h0);
     cache_line(line);
     if (model.find_way(line) != 0) fail($sformatf("bench: A of set %0d not in way 0", set));
+    arm_changed(64'h0000_0000_0001_0101, 15'h0);
+    void'(send_write({line, 2'd1}, 8'hFF, model.memory_word({line, 2'd1}) ^ 64'h0000_0000_0000_00A5));
+    settle();
     auto_fill = 1'b0;
     first = send_read({line, 2'd0});
-    second = send_read({line, 2'd0});
+    second = send_read({line, 2'd1});
     second.free = 1'b1;
-    third = send_read({line, 2'd1});
+    third = send_read({line, 2'd2});
     third.free = 1'b1;
     third.idle_before = gap;
     settle();
@@ -2964,6 +3144,189 @@ module colfax_l2c_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // places
+  //--------------------------------------------------------------------------
+
+  // After a mismatch the chip's tags and places no longer follow the model. Clear both with a core
+  // reset and take the counters and logs as the chip reads them, so that the next step starts level.
+  task automatic resync_after(int failures_before);
+    logic [31:0] value;
+    if (failures == failures_before) return;
+    note("model taken from the chip after the mismatch");
+    write_register(REG_INJECT_CONTROL, 32'h0);
+    quiet_core_reset();
+    for (int index = 0; index < COUNTERS; index++) begin
+      read_register(REG_COUNTER_BASE + 7'(index), value);
+      model.adopt(index, int'(value[15:0]));
+    end
+    for (int index = 0; index < 4; index++) begin
+      read_register(REG_ERROR_LOG0 + 7'(index), value);
+      model.error_log[index] = value;
+    end
+    read_register(REG_RETIRE_LOG, value);
+    model.retire_log = value;
+  endtask
+
+  // Check WAYS_RETIRED and RETIRE_LOG together, as one mismatch when either differs
+  task automatic check_retired(string what);
+    logic [31:0] retired_count;
+    logic [31:0] log_value;
+    read_register(REG_COUNTER_BASE + 7'(CNT_WAYS_RETIRED), retired_count);
+    read_register(REG_RETIRE_LOG, log_value);
+    if (int'(retired_count) != model.count_low[CNT_WAYS_RETIRED] || log_value != model.retire_log)
+      fail($sformatf("%s: WAYS_RETIRED reads %0d and RETIRE_LOG %h, expected %0d and %h", what, retired_count,
+                     log_value, model.count_low[CNT_WAYS_RETIRED], model.retire_log));
+    model.adopt(CNT_WAYS_RETIRED, int'(retired_count[15:0]));
+    model.retire_log = log_value;
+  endtask
+
+  // Give a word one bad bit through a write with the injection armed
+  task automatic bad_bit_by_write(logic [23:0] address);
+    arm_changed(64'h0000_0000_0000_0040, 15'h0);
+    void'(send_write(address, 8'hFF, model.memory_word(address) ^ 64'h0000_5A00_0000_0000));
+    settle();
+  endtask
+
+  // Lines B, C, D, A and E in five sets, each with a bad bit in word 0, and B with two and A with three
+  // bad words. A retires at threshold 3 and frees its entry, E takes it, and B, still followed with two
+  // failures, retires when the threshold falls to 2. With by_enable A is retired by RETIRE_ENABLE.
+  task automatic entry_reuse(int tag, int first_set, bit by_enable);
+    logic [21:0] lines[5];
+    int bad_words[5] = '{2, 1, 1, 3, 1};
+    string names[5] = '{"B", "C", "D", "A", "E"};
+    int failures_before;
+
+    failures_before = failures;
+    quiet_core_reset();
+    set_control(by_enable ? 32'h0 : CONTROL_RETIRE_ENABLE);
+    write_register(REG_RETIRE_THRESHOLD, 32'h3);
+    for (int index = 0; index < 5; index++) begin
+      lines[index] = line_address(tag, first_set + index);
+      arm_changed(64'h0000_0000_0000_0040, 15'h0);
+      cache_line(lines[index]);
+      for (int word = 1; word < bad_words[index]; word++) bad_bit_by_write({lines[index], 2'(word)});
+    end
+    for (int index = 0; index < 4; index++) begin
+      for (int word = 0; word < bad_words[index]; word++)
+        expect_read_outcome({lines[index], 2'(word)}, OUTCOME_HIT, 1'b1, $sformatf("bad word %0d of %s", word, names[index]));
+    end
+    if (by_enable) begin
+      check_retired("A's three failures with RETIRE_ENABLE clear");
+      set_control(CONTROL_RETIRE_ENABLE);
+    end
+    check_retired("A retired");
+    expect_read_outcome({lines[4], 2'd0}, OUTCOME_HIT, 1'b1, "bad word of E");
+    write_register(REG_RETIRE_THRESHOLD, 32'h2);
+    if (!model.retired[first_set][0]) fail("bench: B not retired in the model when the threshold fell");
+    check_retired("E failed after A's retirement, then the threshold fell to 2 under B's two failures");
+    resync_after(failures_before);
+  endtask
+
+  // Read two bad words of a line back to back, the first read retiring the way. The second was in the
+  // pipeline when the retirement formed and may still hit, and its failure is counted and logged but
+  // opens no place. With lower, the threshold is 2 and then lowered to 1 over the late failure.
+  task automatic late_failure(int tag, int set, bit lower);
+    logic [21:0] line;
+    host_request first;
+    host_request second;
+    read_expect replay;
+    int failures_before;
+    int words;
+    string what;
+
+    failures_before = failures;
+    what = lower ? "late failure, threshold lowered after it" : "late failure at threshold 1";
+    quiet_core_reset();
+    set_control(CONTROL_RETIRE_ENABLE);
+    write_register(REG_RETIRE_THRESHOLD, lower ? 32'h2 : 32'h1);
+    line = line_address(tag, set);
+    words = lower ? 3 : 2;
+    arm_changed(64'h0000_0000_0000_0040, 15'h0);
+    cache_line(line);
+    if (model.find_way(line) != 0) fail($sformatf("bench: line %h not in way 0", line));
+    for (int word = 1; word < words; word++) bad_bit_by_write({line, 2'(word)});
+    if (lower) expect_read_outcome({line, 2'd0}, OUTCOME_HIT, 1'b1, "first bad word");
+    auto_fill = 1'b0;
+    first = send_read({line, 2'(words - 2)});
+    second = send_read({line, 2'(words - 1)});
+    second.free = 1'b1;
+    settle();
+    require_outcome(first, OUTCOME_HIT, $sformatf("retiring read, %s", what));
+    if (!model.retired[set][0]) fail("bench: way 0 not retired in the model");
+    if (!answered(second)) begin
+      fail($sformatf("%s: second read not answered", what));
+    end else if (second.result.outcome == OUTCOME_HIT) begin
+      replay = model.read_before_slot(second.address, 0);
+      if (!replay.corrected || !second.result.corrected)
+        fail($sformatf("%s: second read header %h, expected a corrected hit", what, second.result.header));
+      note($sformatf("%s: second read hit the retiring way", what));
+    end else begin
+      in_request_order(second, $sformatf("second read, %s", what));
+      if (second.result.outcome == OUTCOME_MISS_FILL) void'(send_fill(line));
+    end
+    auto_fill = 1'b1;
+    settle();
+    if (lower) write_register(REG_RETIRE_THRESHOLD, 32'h1);
+    check_counter(CNT_CORRECTED);
+    check_retired(what);
+    resync_after(failures_before);
+  endtask
+
+  task automatic test_places();
+    host_request reads[$];
+    logic [21:0] line;
+    int failures_before;
+
+    set_control(CONTROL_RETIRE_ENABLE);
+    note("one bad bit read four times is one failure of its place");
+    failures_before = failures;
+    line = line_address(80, 30);
+    cache_line(line);
+    write_register(REG_INJECT_DATA_LO, 32'h0000_0200);
+    write_register(REG_INJECT_CONTROL, 32'h1);
+    void'(send_write({line, 2'd1}, 8'h01, 64'h0000_0000_0000_0033));
+    settle();
+    for (int index = 0; index < 4; index++) reads.push_back(send_read({line, 2'd1}));
+    settle();
+    foreach (reads[index]) require_outcome(reads[index], OUTCOME_HIT, $sformatf("read %0d of the bad word", index + 1));
+    check_counter(CNT_CORRECTED);
+    check_retired("one bad bit read four times at threshold 4");
+    check_logs();
+    resync_after(failures_before);
+
+    note("a word rewritten between two failures counts twice");
+    failures_before = failures;
+    write_register(REG_RETIRE_THRESHOLD, 32'h2);
+    line = line_address(81, 31);
+    cache_line(line);
+    bad_bit_by_write({line, 2'd1});
+    expect_read_outcome({line, 2'd1}, OUTCOME_HIT, 1'b1, "first failure of the word");
+    void'(send_write({line, 2'd1}, 8'hFF, 64'h0123_0000_4567_0000));
+    settle();
+    check_retired("a write over a word that has failed once, at threshold 2");
+    if (failures == failures_before) begin
+      bad_bit_by_write({line, 2'd1});
+      expect_read_outcome({line, 2'd1}, OUTCOME_HIT, 1'b1, "failure of the rewritten word");
+      expect_read_outcome({line, 2'd2}, OUTCOME_MISS_FILL, 1'b0, "read after the second failure");
+      check_retired("the rewritten word failed again, at threshold 2");
+      check_logs();
+    end
+    resync_after(failures_before);
+
+    note("a retirement frees its entry for the next place that fails");
+    entry_reuse(82, 40, 1'b0);
+    note("the same with A retired by setting RETIRE_ENABLE");
+    entry_reuse(83, 50, 1'b1);
+
+    note("a failure in a way whose retirement is still to land opens no place");
+    late_failure(84, 60, 1'b0);
+    note("the threshold lowered after such a failure retires nothing more");
+    late_failure(85, 61, 1'b1);
+    check_counters();
+    check_logs();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run selection
   //--------------------------------------------------------------------------
   function automatic realtime run_limit_us(string name);
@@ -2981,6 +3344,7 @@ module colfax_l2c_tb;
       "directed": return 2500.0;
       "random": return 2000.0;
       "pipeline": return 3000.0;
+      "places": return 1500.0;
       default: return -1.0;
     endcase
   endfunction
@@ -3000,6 +3364,7 @@ module colfax_l2c_tb;
       "directed": test_directed();
       "random": test_random();
       "pipeline": test_pipeline();
+      "places": test_places();
       default: ;
     endcase
   endtask

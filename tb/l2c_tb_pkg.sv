@@ -235,6 +235,7 @@ package l2c_tb_pkg;
     logic [13:0] tags[256][4];
     logic [63:0] cache_data[1024][4];
     int          bad_bits[1024][4];
+    bit          failure_counted[1024][4];
     int          tag_fault_way[256];
 
     miss_entry   pending[$];
@@ -295,6 +296,7 @@ package l2c_tb_pkg;
         for (int way = 0; way < 4; way++) begin
           cache_data[row][way] = '0;
           bad_bits[row][way] = 0;
+          failure_counted[row][way] = 1'b0;
         end
       end
       pending.delete();
@@ -455,6 +457,11 @@ package l2c_tb_pkg;
     endfunction
 
     // Error manager
+    function void rewrite_word(int row, int way);
+      bad_bits[row][way] = 0;
+      failure_counted[row][way] = 1'b0;
+    endfunction
+
     function void retire(int set, int way);
       if (retired[set][way]) return;
       retired[set][way] = 1'b1;
@@ -470,9 +477,15 @@ package l2c_tb_pkg;
       end
     endfunction
 
-    function void place_failed(int set, int way);
+    // A failure in a retired way opens no place. A word that has failed counts again at its place only
+    // once it has been rewritten, so one soft error read many times is one failure.
+    function void place_failed(int row, int way);
+      int set;
       int found;
       int failures;
+      set = row / 4;
+      if (retired[set][way] || failure_counted[row][way]) return;
+      failure_counted[row][way] = 1'b1;
       found = -1;
       foreach (place_set[index]) begin
         if (place_set[index] == set && place_way[index] == way) found = index;
@@ -541,7 +554,7 @@ package l2c_tb_pkg;
           doomed = 1'b1;
           doomed_line = line;
           doomed_way = way;
-          place_failed(set, way);
+          place_failed(row, way);
         end else begin
           expect_read.outcome = OUTCOME_HIT;
           expect_read.data = cache_data[row][way];
@@ -550,7 +563,7 @@ package l2c_tb_pkg;
           if (expect_read.corrected) begin
             count(CNT_CORRECTED);
             log_error(1'b0, KIND_CORRECTED, way, row);
-            place_failed(set, way);
+            place_failed(row, way);
           end
         end
         return expect_read;
@@ -610,7 +623,7 @@ package l2c_tb_pkg;
         count(CNT_UNCORRECTABLE);
         log_error(1'b0, KIND_UNCORRECTABLE, way, row);
         valid[set][way] = 1'b0;
-        place_failed(set, way);
+        place_failed(row, way);
       end else begin
         expect_read.outcome = OUTCOME_HIT;
         expect_read.data = cache_data[row][way];
@@ -619,7 +632,7 @@ package l2c_tb_pkg;
         if (expect_read.corrected) begin
           count(CNT_CORRECTED);
           log_error(1'b0, KIND_CORRECTED, way, row);
-          place_failed(set, way);
+          place_failed(row, way);
         end
       end
       return expect_read;
@@ -743,13 +756,13 @@ package l2c_tb_pkg;
           count(CNT_UNCORRECTABLE);
           log_error(1'b0, KIND_UNCORRECTABLE, way, row);
           valid[set][way] = 1'b0;
-          place_failed(set, way);
+          place_failed(row, way);
           return;
         end
         if (bad_bits[row][way] > 0) begin
           count(CNT_CORRECTED);
           log_error(1'b0, KIND_CORRECTED, way, row);
-          place_failed(set, way);
+          place_failed(row, way);
 
           // What a write does to a way that it has just retired cannot be seen, except for an armed injection
           if (retired[set][way]) begin
@@ -760,7 +773,7 @@ package l2c_tb_pkg;
         end
         count(CNT_WRITE_HITS);
         cache_data[row][way] = merged;
-        bad_bits[row][way] = 0;
+        rewrite_word(row, way);
         if (data_arm && mask != 8'h00) begin
           bad_bits[row][way] = weight(inject_data, inject_check);
           data_arm = 1'b0;
@@ -797,7 +810,7 @@ package l2c_tb_pkg;
       // Data rows, then the tag row
       for (int word = 0; word < 4; word++) begin
         cache_data[set * 4 + word][way] = words[word];
-        bad_bits[set * 4 + word][way] = 0;
+        rewrite_word(set * 4 + word, way);
       end
       if (data_arm) begin
         bad_bits[set * 4][way] = weight(inject_data, inject_check);
@@ -839,8 +852,14 @@ package l2c_tb_pkg;
     // Register writes that the model follows
     function void register_written(logic [6:0] address, logic [31:0] value);
       case (address)
-        REG_CONTROL: control = value & 32'h1F;
-        REG_RETIRE_THRESHOLD: retire_threshold = int'(value[3:0]);
+        REG_CONTROL: begin
+          control = value & 32'h1F;
+          retire_reached();
+        end
+        REG_RETIRE_THRESHOLD: begin
+          retire_threshold = int'(value[3:0]);
+          retire_reached();
+        end
         REG_INJECT_CONTROL: begin
           data_arm = value[0];
           tag_arm = value[1];

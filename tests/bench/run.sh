@@ -7,7 +7,7 @@ rtl=${BENCH_RTL:-$root/rtl}
 build=${BENCH_BUILD:-$root/build/tb}
 period=${BENCH_PERIOD_NS:-9.708}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-all_tests="basic collide resets errors retire pending mbist scrub flow workload directed pipeline random"
+all_tests="basic collide resets errors retire+places pending mbist scrub flow workload directed pipeline random"
 tests=${*:-$all_tests}
 mkdir -p "$build"
 
