@@ -285,12 +285,15 @@ and the oldest is dropped only when all four are in use. An entry is freed
 when its way is retired, and all four are cleared by every reset and by
 MBIST.
 
-Each place counts its failures and holds the row of the last one counted. A
-further failure of that word counts only after the word has been rewritten
-by the scrubber, a host write or a fill, and a failure of another word of
-the place counts at once. One upset in a word that is read again and again
-therefore counts once, while a stuck bit still retires its way, because the
-scrubber rewrites the word between failures.
+Each place counts its failures and remembers which of its four words have
+failed. A further failure of such a word counts only when the word has been
+rewritten by the scrubber, a host write or a fill since the lookup that was
+counted, and a failure of another word of the place counts at once. One
+upset in a word that is read again and again therefore counts once, while a
+stuck bit still retires its way, because the scrubber rewrites the word
+between failures. A failure that does not count still moves its place to
+the front. A place that is dropped from the table is forgotten, so a later
+failure there opens a new place and counts.
 
 While ``RETIRE_ENABLE`` is set, a place whose count is at or above a nonzero
 ``RETIRE_THRESHOLD`` is retired, whether a failure or a change of either

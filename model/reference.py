@@ -1,6 +1,6 @@
 """Colfax-L2C reference model"""
 
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from typing import NamedTuple, Optional
 
 SETS = 256
@@ -140,9 +140,8 @@ class Entry:
 class Place:
     set: int
     way: int
-    row: int
     failures: int = 0
-    rewritten: bool = False
+    failed: set = field(default_factory=set)
 
 
 def split_word_address(address):
@@ -444,22 +443,21 @@ class ReferenceModel:
     def _failure(self, set_index, way, row):
         place = next((p for p in self.places if p.set == set_index and p.way == way), None)
         if place is None:
-            place = Place(set_index, way, row)
+            place = Place(set_index, way)
             self.places = [place] + self.places[: PLACES - 1]
         else:
             self.places.remove(place)
             self.places.insert(0, place)
-            if place.row == row and not place.rewritten:
+            if row in place.failed:
                 return
         place.failures += 1
-        place.row = row
-        place.rewritten = False
+        place.failed.add(row)
 
-    # Note a write of the word that a place last counted
+    # Let a rewritten word of a place count again
     def _rewritten(self, set_index, way, row):
         for place in self.places:
-            if (place.set, place.way, place.row) == (set_index, way, row):
-                place.rewritten = True
+            if (place.set, place.way) == (set_index, way):
+                place.failed.discard(row)
 
     # Retire every place at the threshold, newest first, after a lookup or a setting change
     def _retire_due(self):

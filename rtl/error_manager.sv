@@ -50,8 +50,8 @@ module error_manager
     logic [7:0] set;
     logic [1:0] way;
     logic [3:0] failures;
-    logic [1:0] word;
-    logic [1:0] rewrites;
+    logic [3:0]      failed;
+    logic [3:0][1:0] rewrites;
   } place_t;
 
   typedef struct packed {
@@ -267,14 +267,16 @@ module error_manager
     assign place_due[i] = place[i].valid && retire_enable && retire_threshold != 4'd0
                           && place[i].failures >= retire_threshold;
 
-    // Note a write of the place's last failing word
-    logic [3:0] word_writes;
+    // Count the writes that reach each word of the place
+    logic written;
 
-    assign word_writes = data_writes(p0, {place[i].set, place[i].word});
+    assign written = p0.data_write && p0.row[9:2] == place[i].set && p0.data_ways[place[i].way];
 
     always_comb begin
       place_written[i] = place[i];
-      place_written[i].rewrites = count_write(place[i].rewrites, word_writes[place[i].way]);
+      for (int word = 0; word < 4; word++) begin
+        place_written[i].rewrites[word] = count_write(place[i].rewrites[word], written && p0.row[1:0] == 2'(word));
+      end
     end
   end
 
@@ -303,14 +305,14 @@ module error_manager
     end
   end
 
-  // A failure of the word that last failed counts again only when that word
-  // was written between the two lookups, that is when more writes reached it
-  // after the counted lookup than after this one
+  // A failure of a word that has failed before counts again only when that
+  // word was written between the two lookups, that is when more writes
+  // reached it after the counted lookup than after this one
   assign matched = |place_match;
   assign logged_word_writes = data_writes(p0, logged.row);
   assign logged_writes = count_write(logged.writes, logged_word_writes[logged.way]);
-  assign repeated = matched && place[match_index].word == logged.row[1:0]
-                    && place_written[match_index].rewrites <= logged_writes;
+  assign repeated = matched && place[match_index].failed[logged.row[1:0]]
+                    && place_written[match_index].rewrites[logged.row[1:0]] <= logged_writes;
 
   always_comb begin
     place_next = place_written;
@@ -331,11 +333,12 @@ module error_manager
         place_next[0].set = logged.row[9:2];
         place_next[0].way = logged.way;
         place_next[0].failures = 4'd0;
+        place_next[0].failed = 4'b0000;
       end
       if (!repeated) begin
         place_next[0].failures = place_next[0].failures == 4'hF ? 4'hF : place_next[0].failures + 4'd1;
-        place_next[0].word = logged.row[1:0];
-        place_next[0].rewrites = logged_writes;
+        place_next[0].failed[logged.row[1:0]] = 1'b1;
+        place_next[0].rewrites[logged.row[1:0]] = logged_writes;
       end
     end
   end

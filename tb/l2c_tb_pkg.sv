@@ -307,6 +307,7 @@ package l2c_tb_pkg;
       place_set.delete();
       place_way.delete();
       place_count.delete();
+      foreach (failure_counted[row, way]) failure_counted[row][way] = 1'b0;
     endfunction
 
     function void chip_reset();
@@ -478,30 +479,35 @@ package l2c_tb_pkg;
     endfunction
 
     // A failure in a retired way opens no place. A word that has failed counts again at its place only
-    // once it has been rewritten, so one soft error read many times is one failure.
+    // once it has been rewritten, so one soft error read many times is one failure. A failure that is
+    // not counted still moves its place to the front, and a place that leaves the table of four takes
+    // the memory of its words with it.
     function void place_failed(int row, int way);
       int set;
       int found;
       int failures;
       set = row / 4;
-      if (retired[set][way] || failure_counted[row][way]) return;
-      failure_counted[row][way] = 1'b1;
+      if (retired[set][way]) return;
       found = -1;
       foreach (place_set[index]) begin
         if (place_set[index] == set && place_way[index] == way) found = index;
       end
+      failures = 0;
       if (found >= 0) begin
-        failures = place_count[found] + 1;
+        failures = place_count[found];
         place_set.delete(found);
         place_way.delete(found);
         place_count.delete(found);
-      end else begin
-        failures = 1;
+      end
+      if (!failure_counted[row][way]) begin
+        failure_counted[row][way] = 1'b1;
+        failures++;
       end
       place_set.push_front(set);
       place_way.push_front(way);
       place_count.push_front(failures);
       if (place_set.size() > 4) begin
+        for (int word = 0; word < 4; word++) failure_counted[place_set[4] * 4 + word][place_way[4]] = 1'b0;
         void'(place_set.pop_back());
         void'(place_way.pop_back());
         void'(place_count.pop_back());

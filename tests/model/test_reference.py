@@ -521,8 +521,11 @@ def test_failure_of_another_word_counts():
     fail(model, 1, 4, 1)
     assert model.counter("WAYS_RETIRED") == 0
 
-    # Word 1 is now the held word, so word 0 counts again
+    # Word 0 has failed before, so only a third word retires the way
     fail(model, 1, 4, 0)
+    assert model.counter("WAYS_RETIRED") == 0
+    upset(model, 1, 4, 2)
+    fail(model, 1, 4, 2)
     assert model.counter("WAYS_RETIRED") == 1
 
 
