@@ -33,8 +33,17 @@ nothing moving the checkout while it ran. `signoff` gives **SIGNOFF PASS**
 on its database, in the full run (28 classes passed, none open; the lock check had nothing to compare where the checkout lay, and `signoff lock` passes on a2730a0) and in `signoff run
 --release` (29 passed, `record` among them), in `func`, `shift` and `mbist` at the slow,
 typical and fast corners (setup +0.0788 ns, hold +0.0506 ns). The design is
-signed off and released as 1.0, with the open items listed under Status. The commits after a2730a0 change records and
-documents only.
+signed off and released as 1.0, with the open items listed under Status.
+
+The commits after a2730a0 correct five faults in the RTL, hold `tx_valid`
+and `rx_ready` to 5.0 ns after both edges of `tx_clk` as the locked limits
+now ask, and correct the interface and models pages (see Status). No layout
+of the corrected RTL is signed off yet, so the table below gives release
+1.0's figures, not the current RTL's. The current RTL's function checks
+(`signoff run --only lock,design,bench,mutants,coverage` at commit 9e6e65e
+with the bench of af1b6a1) pass: every bench run, 99.3% of lines and 97.0%
+of branches covered, 27 of 30 mutants and 18 of 20 in control logic killed.
+Its layout is run closing-11 (`runs/closing-11.rst`).
 
 Run release-1 gives the figures below. Its final database is the one of
 run closing-10 (`runs/closing-10.rst`), which built the same flow files
