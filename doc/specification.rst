@@ -258,23 +258,24 @@ reset                          taken from reset until its synchronizers have fil
                                sent while ``rst_n`` was low, was applied after the
                                release, and a ``CONTROL`` write with ``CORE_RESET`` set
                                held the core in reset (bench run ``resets``).
-One count for each upset       Each error manager place holds the word of its last
-                               counted failure and counts that word again only after a
-                               write, fill or scrub write-back reached it. One bad bit in
-                               a word read four times retired a healthy way at the
-                               reset threshold of 4 (bench run ``retire``).
+One count for each upset       Each error manager place remembers which of its words
+                               have failed, and counts such a word again only when a
+                               write, fill or scrub write-back reached it after the
+                               counted lookup. One bad bit in a word read four times
+                               retired a healthy way at the reset threshold of 4 (bench
+                               run ``places``).
 First free place               A new place takes the first free entry. The table always
                                dropped its last entry, so the entry that a retirement
                                freed moved down and a followed place was lost (bench run
-                               ``retire``).
+                               ``places``).
 No place in a retired way      A failure in a way that is retired, or whose retirement
                                has not landed, opens no place. A lookup already in the
                                pipeline retired the same way again, and ``WAYS_RETIRED``
-                               counted it twice (bench run ``retire``).
+                               counted it twice (bench run ``places``).
 Held message at a core reset   A core or link reset adds the flits of the message that
                                the request decoder holds or is assembling, and of a flit
                                popped in the same cycle, to ``FLITS_DISCARDED``. Such a
-                               message was counted nowhere (bench run ``resets``). The
+                               message was counted nowhere (bench run ``flow``). The
                                counters take increments of up to 31 to carry it.
 ============================== =========================================================
 
