@@ -371,11 +371,13 @@ between transfers. A transfer cut short by ``spi_cs_n`` changes no register
 and has no side effect, and the next transfer starts afresh. Extra bits after
 a complete transfer are ignored.
 
-A request formed before or during a chip reset is never taken after it. A
-transfer that is in progress (``spi_cs_n`` low) when ``rst_n`` falls, or that
-starts while ``rst_n`` is low, is ignored: a write is not applied, and a read
-returns zeros. You must raise ``spi_cs_n`` after the reset before the next
-transfer.
+A transfer hands its request to the core at bit 40 of a write and at bit 8
+of a read. A request handed over before or during a chip reset is never
+taken after it: the write is not applied, and the read returns zeros unless
+its data had reached the SPI side before ``rst_n`` fell. A transfer that
+hands over its request 100 ns or more after the release is taken normally,
+even if it started before the reset. Raise ``spi_cs_n`` after a chip reset before you
+start the next transfer.
 
 Register map
 ~~~~~~~~~~~~
