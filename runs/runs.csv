@@ -54,3 +54,4 @@ t2,2026-12-22,3ed0811 (by hand),eco_1,0.057,0.000,,,,,,trial: closing-10's first
 closing-10,2026-12-22,7400515 (flow files of 3ed0811),final,0.079,0.000,0.051,0,0,1264010,56.7,clean checkout on an empty build folder on 12 threads; built through detailed routing at a47ebe5 (same as closing-9) then ECO at 3ed0811 (setup repair by sizing alone on extracted wires) and sign-off at 7400515; ECO rounds -0.311/-0.042/+0.025/+0.079 ns; SIGNOFF PASS: 29 passed; skew 0.562/0.346 ns; drop 10.27/10.66 mV; runs/closing-10.rst
 closing-10-release,2026-12-23,7400515,final,0.079,0.000,0.051,0,0,1264010,56.7,trial: signoff run --release on closing-10's final database in its checkout on 3 cores at low priority: SIGNOFF PASS with 30 passed (lock and record among them) in 5381 s; runs/release-1.rst
 release-1,2026-12-23,a2730a0,final,0.079,0.000,0.051,0,0,1264010,56.7,release 1.0: make signoff and make views of one commit from start to end in a clean clone on an empty build folder on 12 threads (6 h 07 min); final.def byte for byte closing-10's; SIGNOFF PASS full (28 passed; lock not applicable where the checkout lay; signoff lock passes) and --release (29 passed); skew 0.562/0.346 ns; drop 10.27/10.66 mV; strict antenna deck: 5 nets over 200 (3 over 220) open; runs/release-1.rst
+closing-11,2026-12-24,9e6e65e (sign-off at 882b9f0),final,0.049,0.000,0.050,0,0,1314000,57.7,"corrected RTL; make signoff from one commit on an empty build folder on 12 threads; ECO rounds -2.075/-0.292/+0.050/+0.054 ns; SIGNOFF FAIL: 27 passed, slack (shift scan-in hold -0.369 ns) and electrical (4 slew pins) failed; drc and lvs pass; skew 0.443/0.284 ns; drop 10.48/9.84 mV; runs/closing-11.rst"

@@ -43,7 +43,13 @@ of the corrected RTL is signed off yet, so the table below gives release
 (`signoff run --only lock,design,bench,mutants,coverage` at commit 9e6e65e
 with the bench of af1b6a1) pass: every bench run, 99.3% of lines and 97.0%
 of branches covered, 27 of 30 mutants and 18 of 20 in control logic killed.
-Its layout is run closing-11 (`runs/closing-11.rst`).
+Its layout is run closing-11 (`runs/closing-11.rst`, `make signoff` of
+commit 9e6e65e on an empty build folder, sign-off at 882b9f0): SIGNOFF
+FAIL, 27 classes passed, DRC and LVS among them, setup +0.049 ns and hold
++0.050 ns in `func` and `mbist` with `tx_valid` and `rx_ready` checked on
+both edges of `tx_clk`; it misses scan-in hold of `rx_data[5]` in `shift`
+mode (-0.369 ns slow) and the slew limit at four pins (3.62 ns against
+2.507 ns), both listed in `signoff/pending`.
 
 Run release-1 gives the figures below. Its final database is the one of
 run closing-10 (`runs/closing-10.rst`), which built the same flow files
@@ -85,7 +91,14 @@ SIGNOFF OPEN with setup -0.117 ns open).
 
 ## Status
 
-Closed: the floorplan without a north-south barrier (the tag column at the
+Closed: the five RTL corrections after release 1.0 (SPI requests across a
+chip reset, one count for each upset in a word, the first free place, no
+place in a retired way, and the message held at a core or link reset
+counted in `FLITS_DISCARDED`), each in the specification's RTL freeze table
+with the bench run that fails without it and passes with it; `tx_valid`
+and `rx_ready` held to 5.0 ns on both edges of `tx_clk` and met at every
+corner in closing-11; the interface and models pages corrected, with the
+reference model and its 54 scenarios in line with the chip; the floorplan without a north-south barrier (the tag column at the
 east end, derived in the specification), timing repair on the global routes
 and, by four ECO rounds, on the routed and extracted database, with setup
 repaired there by sizing alone so that the session times each change on the
@@ -111,6 +124,18 @@ run; 8.9 minutes at 875bfa7 on the previous one).
 
 Open:
 
+- The corrected RTL is not signed off. Run closing-11 misses scan-in hold
+  of `rx_data[5]` in `shift` mode by 0.369 ns (slow corner; the flow's
+  five delay cells give 2.99 ns of the 3.57 ns that the clock takes to the
+  chain's head register) and the slew limit at four pins (worst 3.62 ns,
+  not yet traced). Both need an ECO on its database or a new run. The
+  views and pinout stay release 1.0's until then.
+- A place counts, up to 3, the writes that follow each failing lookup. A
+  repeated failure of a word whose lookup was followed by three or more
+  writes of that word before the failure was logged does not count again.
+  No bench run reaches this.
+- The strict antenna deck marks 58 shapes in run closing-11's GDS, not yet
+  grouped into nets.
 - Five nets break the antenna ratio of 200 under a stricter copy of the
   kit's antenna deck, which counts a protection diode only once the metal
   being etched joins it: four on gates inside SRAM macros A3, A0 and T0,
