@@ -178,7 +178,7 @@ lock,design,bench,mutants,coverage` followed by the unit benches (code, link
 side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test and `signoff run --early`.
-From a clean clone with an empty HOME it took 16.1 minutes at commit 6ee01fa (this machine, beside hand-run timing sessions), 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
+From a clean clone with an empty HOME it took 13.4 minutes at commit 1e31fe4 and 11.7 minutes at bd66315 (this machine, beside run closing-11), 16.1 minutes at commit 6ee01fa (this machine, beside hand-run timing sessions), 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
 minutes at 88d2b55, 1507cde and 3d4d117, each beside a flow run, 14 minutes
 at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at earlier commits
 with flow runs beside them.
