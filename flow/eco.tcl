@@ -131,7 +131,29 @@ proc eco_pad_delay {port pad cell} {
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pad/c2p] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
 }
+# Shift-mode hold edits planned one corner a session (flow/eco_shift.tcl):
+# count delay cells in a chain in front of a scan-data pin, each inserted
+# between the last and the pin, beside the pin
+proc eco_hold_delay {pin cell count} {
+  set found [get_pins -quiet $pin]
+  if {$found eq ""} {
+    error "eco: no pin $pin for a hold delay"
+  }
+  set iterm [sta::sta_to_db_pin $found]
+  lassign [$iterm getAvgXY] placed x y
+  if {!$placed} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set k 0} {$k < $count} {incr k} {
+    set name eco_shift_$::env(FLOW_ECO_NAME)_[incr ::eco_hold_cells]
+    insert_buffer -buffer_cell $cell -load_pins $found \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  }
+}
+set eco_hold_cells 0
 source $::env(FLOW_ECO_PLAN)
+puts "eco: $eco_hold_cells delay cells before scan-data pins for shift-mode hold"
 
 # Repair on the routes
 repair_design
@@ -139,6 +161,7 @@ repair_design
 source flow/eco_drv.tcl
 buffer_macro_pin_slews
 buffer_load_violators
+buffer_slew_violators
 # Repair setup by sizing alone, timed on the extracted wires
 # A resized cell keeps its nets' extracted wires in the timer, so the
 # session times the change as routing will give it. The other moves do not:

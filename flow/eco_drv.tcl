@@ -21,6 +21,14 @@
 # wire then ends at a cell input, whose Liberty limit is wider, and the pin
 # sees the new cell's edge. buffer_load_violators puts drv_load_cell beside
 # every standard cell output over its load limit, driving all its loads.
+#
+# In run closing-11 every ECO round left two nets over the slow corner's
+# slew limit of 2.507 ns: an o21ai_1 and a nand4_1, each driving one load
+# 230 and 185 um away through 0.24 and 0.17 pF of routed wire, at 3.61 and
+# 3.04 ns. Neither was over its load limit, and repair_design counted both
+# as slew violations and changed neither. buffer_slew_violators puts
+# drv_load_cell beside the driver of every signal net that has a pin over
+# its slew limit, driving all the net's loads.
 
 set drv_pin_cell sg13g2_buf_4
 set drv_load_cell sg13g2_buf_4
@@ -123,5 +131,67 @@ proc buffer_load_violators {} {
     incr added
   }
   puts "eco_drv: $added buffers ($drv_load_cell) behind cells over their load limit"
+  return $added
+}
+
+proc buffer_slew_violators {} {
+  global drv_load_cell
+  # The slew check's violators, read from its report, as for the load check
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # A port
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    # Pads drive and take the board's edges, which the pad limits do not cover
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      # Driven by a port: its input pad would be over its limit too
+      puts "eco_drv: slew at $name on [$net getName], which no cell drives: left"
+      continue
+    }
+    if {[[[$driver getInst] getMaster] isPad]} {
+      continue
+    }
+    dict set drivers [$net getName] $driver
+  }
+  set added 0
+  dict for {net_name driver} $drivers {
+    set loads {}
+    foreach load [[$driver getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    lassign [$driver getAvgXY] placed x y
+    if {!$placed} {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    drv_insert $drv_load_cell $loads $x $y drv_slew_$::env(FLOW_ECO_NAME)_$added
+    puts "eco_drv: slew on $net_name, driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]), [llength $loads] pins, behind $drv_load_cell"
+    incr added
+  }
+  puts "eco_drv: $added buffers ($drv_load_cell) behind drivers of nets over their slew limit"
   return $added
 }

@@ -200,8 +200,9 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detailed_route
 	$(FLOW_STAGE) detailed_route $(FLOW_OPENROAD) flow/detailed_route.tcl
 
 # Timing ECO on the routed, extracted database: repair at the slow and fast
-# corners, the changed nets routed globally on the macros' routing views,
-# then in detail on the kit's masters
+# corners, with shift mode's hold planned at each corner alone, the changed
+# nets routed globally on the macros' routing views, then in detail on the
+# kit's masters
 FLOW_EXTRACT = $(FLOW_OPENROAD) flow/extract.tcl
 .PHONY: eco
 eco: $(FLOW_OUT)/5_3_eco_4.odb
@@ -217,6 +218,10 @@ define FLOW_ECO_ROUND
 	  FLOW_ECO_PADS=$(FLOW_OUT)/$(2)_pads FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl $(FLOW_OPENROAD) flow/eco_pads.tcl
 	$(FLOW_STAGE) $(2)_pads_slow env FLOW_CORNER=slow FLOW_ECO_DB=$(1) FLOW_ECO_SPEF=$(1:.odb=.spef) \
 	  FLOW_ECO_PADS=$(FLOW_OUT)/$(2)_pads FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl $(FLOW_OPENROAD) flow/eco_pads.tcl
+	$(FLOW_STAGE) $(2)_shift_fast env FLOW_CORNER=fast FLOW_ECO_DB=$(1) FLOW_ECO_SPEF=$(1:.odb=.spef) \
+	  FLOW_ECO_SHIFT=$(FLOW_OUT)/$(2)_shift FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl $(FLOW_OPENROAD) flow/eco_shift.tcl
+	$(FLOW_STAGE) $(2)_shift_slow env FLOW_CORNER=slow FLOW_ECO_DB=$(1) FLOW_ECO_SPEF=$(1:.odb=.spef) \
+	  FLOW_ECO_SHIFT=$(FLOW_OUT)/$(2)_shift FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl $(FLOW_OPENROAD) flow/eco_shift.tcl
 	$(FLOW_STAGE) $(2)_view $(FLOW_ODB_PYTHON) flow/eco_view.py $(1) $(FLOW_OUT)/$(2)_in_view.odb
 	$(FLOW_STAGE) $(2) env FLOW_ECO_IN=$(FLOW_OUT)/$(2)_in_view.odb FLOW_ECO_SPEF=$(1:.odb=.spef) FLOW_ECO_NAME=$(2) \
 	  FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl FLOW_ECO_OUT=$(FLOW_OUT)/$(2)_view.odb $(FLOW_OPENROAD) flow/eco.tcl
@@ -230,7 +235,7 @@ endef
 # run closing-2 it read +0.051 ns where its extracted result read -0.366 ns
 # of setup and -0.092 ns of hold. A second round (trial eco-2) took that to
 # -0.296 and +0.032 ns.
-FLOW_ECO_FILES := flow/eco_drv.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_pads.tcl flow/eco_view.py flow/eco.tcl flow/route_restore.py \
+FLOW_ECO_FILES := flow/eco_drv.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_pads.tcl flow/eco_shift.tcl flow/eco_view.py flow/eco.tcl flow/route_restore.py \
   flow/eco_route.tcl $(FLOW_TREE)
 
 $(FLOW_OUT)/stamps/eco_1: $(FLOW_OUT)/5_2_route.odb $(FLOW_ECO_FILES) FLOW_FORCE
