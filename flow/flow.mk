@@ -292,14 +292,28 @@ FLOW_KLAYOUT := env FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_MACROS="$(FLOW_MACROS)" 
 FLOW_SEALRING := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
   -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 
-$(FLOW_OUT)/final_cells.gds: $(FLOW_OUT)/final.def flow/gds.py
+# Each step is stamped by its inputs' content, as the stages before it are
+# final.def has no recipe of its own, so make does not read its date again
+# once finish has rewritten it: in run closing-12 the GDS steps, then
+# compared by date, kept the GDS of the database before the ECO change.
+$(FLOW_OUT)/stamps/gds: $(FLOW_OUT)/final.def flow/gds.py FLOW_FORCE
+	$(FLOW_STAMP)
+
+$(FLOW_OUT)/final_cells.gds: $(FLOW_OUT)/stamps/gds
 	$(FLOW_STAGE) gds $(FLOW_KLAYOUT) flow/gds.py
 
-$(FLOW_OUT)/sealring.gds: $(FLOW_OUT)/final.def
-	$(FLOW_STAGE) sealring $(FLOW_SEALRING) -rd output=$@ \
-	  -rd width=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000}' $<) -rd height=$$(awk '/^DIEAREA/ {print ($$8 - $$4) / 1000}' $<)
+$(FLOW_OUT)/stamps/sealring: $(FLOW_OUT)/final.def FLOW_FORCE
+	$(FLOW_STAMP)
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final_cells.gds $(FLOW_OUT)/sealring.gds flow/fill.py
+$(FLOW_OUT)/sealring.gds: $(FLOW_OUT)/stamps/sealring
+	$(FLOW_STAGE) sealring $(FLOW_SEALRING) -rd output=$@ \
+	  -rd width=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000}' $(FLOW_OUT)/final.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print ($$8 - $$4) / 1000}' $(FLOW_OUT)/final.def)
+
+$(FLOW_OUT)/stamps/fill: $(FLOW_OUT)/final_cells.gds $(FLOW_OUT)/sealring.gds flow/fill.py FLOW_FORCE
+	$(FLOW_STAMP)
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/stamps/fill
 	$(FLOW_STAGE) fill $(FLOW_KLAYOUT) flow/fill.py
 
 # Timing of each mode and corner, one corner a session: after repair, after global routing, and final
