@@ -293,7 +293,7 @@ finding is closed.
        that sign-off reads (``flow/hold.tcl``). No falling-edge scan head is
        added: the failing head is a P1 register of macro B2, whose 7.3 ns
        clock-to-output would get half a period (F12).
-     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Run ``closing-5``: sign-off finds no hold miss in any mode at any corner. Closed.
+     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Run ``closing-5``: sign-off finds no hold miss in any mode at any corner. Run ``closing-11`` (the corrected RTL) missed scan-in hold from ``rx_data[5]`` to the head of its chain by 0.369 ns at the slow corner: the register tree's routed wires came later than the hold stage's placement estimate, and only that stage repaired ``shift``. Each ECO round now plans ``shift`` hold on its extraction, one corner a session, and puts delay cells before the scan-data pins short of it (``flow/eco_shift.tcl``, commit 62afaf3); run ``closing-12``'s sign-off finds no hold miss in any mode at any corner. Closed.
    * - F6
      - moderate
      - Transmit outputs missed hold by 0.15 ns at the fast corner on the
@@ -345,4 +345,4 @@ finding is closed.
        give the P1 register of a 1024x16 macro half a period after its
        7.3 ns clock-to-output.
      - Hold repair in ``shift`` (F5), written down in the specification.
-     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Run ``closing-5``: sign-off finds no hold miss in any mode at any corner. Closed.
+     - Runs ``column-east`` and ``closing-2``. Scan-in hold is met (no scan input among sign-off's hold misses) and shift hold is met at the slow corner; in ``closing-2`` shift hold misses by 0.092 ns at the fast corner on one core path, ``p0_inject_field`` to T1's ``A_DIN``, which follows core skew (F3). Run ``closing-5``: sign-off finds no hold miss in any mode at any corner. Run ``closing-11`` (the corrected RTL) missed scan-in hold from ``rx_data[5]`` to the head of its chain by 0.369 ns at the slow corner: the register tree's routed wires came later than the hold stage's placement estimate, and only that stage repaired ``shift``. Each ECO round now plans ``shift`` hold on its extraction, one corner a session, and puts delay cells before the scan-data pins short of it (``flow/eco_shift.tcl``, commit 62afaf3); run ``closing-12``'s sign-off finds no hold miss in any mode at any corner. Closed.

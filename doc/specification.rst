@@ -405,7 +405,28 @@ to 0.86 ns of slew. Repair buffers by the estimate, which is the short way,
 so the timing ECO puts a ``sg13g2_buf_4`` beside each macro input pin that
 the extracted wires leave over 90% of its slew limit, and behind each cell
 over its load limit (``flow/eco_drv.tcl``). From run ``closing-5`` on, no
-pin is over its slew or load limit at sign-off.
+pin is over its slew or load limit at sign-off. In run ``closing-11`` two
+nets of the corrected RTL, an ``o21ai_1`` and a ``nand4_1`` each driving one
+load 230 and 185 um away through 0.24 and 0.17 pF of routed wire, reached
+3.61 and 3.04 ns of slew against the slow corner's 2.507 ns; neither was
+over its load limit, and repair_design counted both and changed neither.
+The ECO therefore also puts a ``sg13g2_buf_4`` beside the driver of every
+signal net with a pin over its slew limit.
+
+Shift mode's hold is repaired at the hold stage on placement estimates
+(``flow/hold.tcl``), and the ECO rounds repair in ``func``. In run
+``closing-11`` the register tree's routed wires came later than the
+estimate, and scan-in hold from ``rx_data[5]`` to the head of its chain
+went from +0.032 ns after the hold stage to -0.369 ns (slow) and -0.221 ns
+(fast) on the extracted wires. Each ECO round therefore reads its
+extraction in ``shift`` one corner a session (``flow/eco_shift.tcl``) and
+puts ``sg13g2_dlygate4sd3_1`` cells in front of each scan-data pin under
+0.05 ns, enough for 0.10 ns at both corners, where the slow corner's setup
+in ``shift`` keeps 0.5 ns. Only scan-data pins are mended so, since no
+other mode times them; a hold miss at another endpoint is printed and left.
+In run ``closing-12`` the first two rounds put 40 delay cells before 39
+scan-data pins and the first round two buffers behind the slow nets'
+drivers, and sign-off finds no hold, slew or load miss.
 
 No repair stage adds ``sg13g2_buf_1`` (``repair_dont_use`` in
 ``flow/settings.tcl``): in runs ``closing-4`` to ``closing-7`` the worst

@@ -11,7 +11,7 @@ corrected words in idle cycles, an error manager retires failing ways,
 control and configuration flops are triplicated, and an SPI port gives access
 to configuration, counters, error injection and memory BIST.
 
-![Chip after four timing ECO rounds, fill cells and metal fill, release 1.0 (runs release-1 and closing-10, the same database)](runs/closing-10.png)
+![Chip after four timing ECO rounds, fill cells and metal fill, release 1.1 (run closing-12)](runs/closing-12.png)
 
 The interface (pins, flits, registers, collisions, resets) is in
 [doc/interface.rst](doc/interface.rst), the structure, clocks, floorplan,
@@ -26,67 +26,57 @@ the code in [doc/ecc.rst](doc/ecc.rst), the review tables in
 
 ## Targets and results
 
-Release 1.0 is commit a2730a0. Run release-1 (`runs/release-1.rst`) made
-it from that one commit, from start to end: `make signoff` and `make views`
-in a clean clone on an empty build folder, pinned at 12 threads, with
-nothing moving the checkout while it ran. `signoff` gives **SIGNOFF PASS**
-on its database, in the full run (28 classes passed, none open; the lock check had nothing to compare where the checkout lay, and `signoff lock` passes on a2730a0) and in `signoff run
---release` (29 passed, `record` among them), in `func`, `shift` and `mbist` at the slow,
-typical and fast corners (setup +0.0788 ns, hold +0.0506 ns). The design is
-signed off and released as 1.0, with the open items listed under Status.
+Release 1.1 is run closing-12 (`runs/closing-12.rst`), signed off in a
+checkout of commit 9409ff2. It lays out the RTL that corrects five faults
+of release 1.0 (see Status), with `tx_valid` and `rx_ready` held to 5.0 ns
+after both edges of `tx_clk` as the locked limits ask. `signoff` gives
+**SIGNOFF PASS** on its database, in the full run (29 classes passed, none open) and in `signoff
+run --release` (30 classes passed, `lock` and `record` among them), in `func`, `shift` and `mbist` at the slow,
+typical and fast corners (setup +0.0514 ns, hold +0.0506 ns). The run is
+not one commit from start to end: make stamps each stage by its inputs'
+content, and the stages from synthesis to detailed routing are run
+closing-11's, built at 9e6e65e, whose files those stages read are the same
+at 9409ff2; the four ECO rounds, fill, extraction, timing, own checks and
+views ran at 62afaf3, and the GDS steps, the GDS view and sign-off at 9409ff2, each move
+changing no input of a stage already built. A rebuild of 9409ff2 from an
+empty build folder has not been run.
 
-The commits after a2730a0 correct five faults in the RTL, hold `tx_valid`
-and `rx_ready` to 5.0 ns after both edges of `tx_clk` as the locked limits
-now ask, and correct the interface and models pages (see Status). No layout
-of the corrected RTL is signed off yet, so the table below gives release
-1.0's figures, not the current RTL's. The current RTL's function checks
-(`signoff run --only lock,design,bench,mutants,coverage` at commit 9e6e65e
-with the bench of af1b6a1) pass: every bench run, 99.3% of lines and 97.0%
-of branches covered, 27 of 30 mutants and 18 of 20 in control logic killed.
-Its layout is run closing-11 (`runs/closing-11.rst`, `make signoff` of
-commit 9e6e65e on an empty build folder, sign-off at 882b9f0): SIGNOFF
-FAIL, 27 classes passed, DRC and LVS among them, setup +0.049 ns and hold
-+0.050 ns in `func` and `mbist` with `tx_valid` and `rx_ready` checked on
-both edges of `tx_clk`; it misses scan-in hold of `rx_data[5]` in `shift`
-mode (-0.369 ns slow) and the slew limit at four pins (3.62 ns against
-2.507 ns), both listed in `signoff/pending`.
+Release 1.0 is commit a2730a0 (run release-1, `runs/release-1.rst`, one
+commit from start to end, SIGNOFF PASS in full and at release); chips of
+release 1.0 behave as the five faults describe. Run closing-11
+(`runs/closing-11.rst`) was the corrected RTL's first layout: SIGNOFF
+FAIL, missing scan-in hold in `shift` and the slew limit at four pins,
+both mended by the ECO changes of 62afaf3.
 
-Run release-1 gives the figures below. Its final database is the one of
-run closing-10 (`runs/closing-10.rst`), which built the same flow files
-with its checkout moved twice between stages: `final.def` is byte for
-byte the same, the extraction differs only in its date line, and every
-stage's figures, sign-off's included, are equal, as a run pinned at one
-thread count should give; the layout picture above is closing-10's and
-release-1's alike. "Sign-off" figures are `signoff run` in full on its
-database (`runs/signoff.csv`); "flow" figures are the flow's own timing on
-extracted wires, one corner a session; "own check" figures come from
-`make own-checks` beside sign-off. Earlier runs' sign-offs are in their
-records (closing-9 at 875bfa7, from one commit on an empty build folder:
-SIGNOFF OPEN with setup -0.117 ns open).
+The figures below are run closing-12's. "Sign-off" figures are `signoff
+run` in full on its database (`runs/signoff.csv`); "flow" figures are the
+flow's own timing on extracted wires, one corner a session; "own check"
+figures come from `make own-checks` beside sign-off. Earlier runs' figures
+are in their records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 103 MHz (9.708 ns) | constrained at 9.708 ns in `func` and `mbist` | all |
-| Setup, slow corner | 0 at sign-off | sign-off: met, +0.0788 ns in `func` and `mbist` (closing-9: -0.117 ns at 13 endpoints; closing-7: -0.0133 ns); flow: +0.079 ns slow, +2.247 ns fast, `shift` +0.302 ns slow | release-1 |
-| Hold, every corner | 0 at sign-off | sign-off: met in every mode at every corner, +0.0506 ns (flow: +0.192 ns slow, +0.051 ns fast; closing-2: -0.092 ns fast) | release-1 |
-| Link pins against `rx_clk` and `tx_clk` | 0 | every input and output met at every corner (sign-off `slack`) | release-1 |
-| Core skew | at most 0.6 ns | own check: 0.562 ns slow, 0.346 ns fast on extracted wires (closing-9: 0.527 and 0.304 ns); sign-off `clocks` passes | release-1 |
-| Clock slew | at most 150 ps (typical) | no clock pin over (sign-off `clocks`, worst 119.8 ps; closing-2: 3 pins over, 188.7 ps) | release-1 |
-| Slew and load, every corner | Liberty limits | no pin over its slew or load limit at any corner (sign-off `electrical`; closing-2: 26 over in slew, 5 in load); the 20 output pads face the board load, whose slew sign-off does not judge | release-1 |
+| Setup, slow corner | 0 at sign-off | sign-off: met, +0.0514 ns in `func` and `mbist` (release-1: +0.0788 ns); flow: +0.051 ns slow, +2.280 ns fast, `shift` +0.351 ns slow | closing-12 |
+| Hold, every corner | 0 at sign-off | sign-off: met in every mode at every corner, +0.0506 ns (flow: +0.189 ns slow, +0.051 ns fast, `shift` the same; closing-11: `shift` -0.369 ns slow) | closing-12 |
+| Link pins against `rx_clk` and `tx_clk` | 0 | every input and output met at every corner, `tx_valid` and `rx_ready` on both edges of `tx_clk` (sign-off `slack`) | closing-12 |
+| Core skew | at most 0.6 ns | own check: 0.429 ns slow, 0.286 ns fast on extracted wires, 8,201 sinks (release-1: 0.562 and 0.346 ns); sign-off `clocks` passes | closing-12 |
+| Clock slew | at most 150 ps (typical) | no clock pin over (sign-off `clocks`, worst 121.4 ps; release-1: 119.8 ps) | closing-12 |
+| Slew and load, every corner | Liberty limits | no pin over its slew or load limit at any corner (sign-off `electrical`; closing-11: 4 pins over in slew, 3.62 ns worst); the 20 output pads face the board load, whose slew sign-off does not judge | closing-12 |
 | Read-hit latency, request to response register | at most 8 core cycles | 6 cycles | core bench |
 | Scrub pass | 4,096/L idle cycles | 4,096 at L = 1 (2,048 at L = 2) | core bench |
 | Link busy, power-virus run | at least 95% | 100.0% | bench `test=workload` |
-| Cells | about 38,700 at L = 1 (the planned 31,000 corrected to the frozen RTL's count; sign-off limit 93,000) | 38,632 logic cells | final-2, column-east |
-| Utilization | 56% | 56.7% (1.264 mm2 of cells) on the final database | release-1 |
-| Die and core | 2,946 um square die | die 2,946 um, core 2,268.00 um; 67 of 67 pads on their planned sides | release-1 |
-| Global routing | no overflow | 0, 6.27 m of wire (closing-5: 6.18 m) | release-1 |
-| Detailed routing, antennas | no markers | 1 marker after detailed routing (a Metal5 short with VDD), repaired by the first ECO round's routing; 0 after each of the four ECO rounds; sign-off `routing` finds no short and antennas pass (closing-2: 2 Metal5 shorts) | release-1 |
-| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.27 mV (VDD) and 10.66 mV (VSS) at cell pins, 9.06 and 7.71 mV at the macros' pins (estimate, typical-only SRAM power), from the workload's 139.65 mW; sign-off `ir`: 8.42 mV (0.70%) VDD, 8.69 mV (0.72%) VSS | release-1 |
-| LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes; closing-2: 1 short) | release-1 |
-| DRC | clean | sign-off `drc` passes on the full GDS with seal ring and fill: no marker counted (the pSD.b marker of closing-5 and closing-7 gone since closing-9); 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | release-1 |
-| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro, and a copy with one T1 cell stuck at 1 fails T1 alone (`make check-mbist-test` on release-1's database, at a2730a0); no control output X or Z after reset, on the synthesized and the final netlist | release-1 |
-| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | release-1 |
-| Coverage | 90% of lines and branches | 99.2% lines, 96.9% branches | release-1 |
+| Cells | about 38,700 at L = 1 (the planned 31,000 corrected to the frozen RTL's count; sign-off limit 93,000) | 40,457 logic cells in the flow's count at synthesis (release 1.0's RTL: 38,632); sign-off's count 40,514 | closing-11, closing-12 |
+| Utilization | 56% | 57.7% (1.314 mm2 of cells) on the final database | closing-12 |
+| Die and core | 2,946 um square die | die 2,946 um, core 2,268.00 um; 67 of 67 pads on their planned sides | closing-12 |
+| Global routing | no overflow | 0, 6.65 m of wire | closing-11, closing-12 |
+| Detailed routing, antennas | no markers | 0 markers after detailed routing and after each of the four ECO rounds; sign-off `routing` finds no short and `antenna` passes | closing-12 |
+| Static IR drop | at most 2% (24 mV) at 1.25 times the workload's power | own check: 10.48 mV (VDD) and 9.84 mV (VSS) at cell pins, 9.23 and 7.85 mV at the macros' pins (estimate, typical-only SRAM power), from the workload's 143.08 mW; sign-off `ir`: 8.59 mV (0.72%) VDD, 8.03 mV (0.67%) VSS | closing-12 |
+| LVS | clean | sign-off `lvs` passes (macros, pads and fillers as black boxes) | closing-12 |
+| DRC | clean | sign-off `drc` passes on the full GDS with seal ring and fill: no marker counted; 846 markers where bond pads meet their I/O cells lie inside the kit's cells and are not counted (finding F11); metal density passes every window | closing-12 |
+| Scan shift, MBIST and reset on the final netlist | pass | eight chains shift every bit; MBIST passes on all eleven macros, every row written and read, with no failing macro; no control output X or Z after reset, on the synthesized and the final netlist | closing-12 |
+| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | closing-12 |
+| Coverage | 90% of lines and branches | 99.3% lines (811 of 817), 97.0% branches (328 of 338) | closing-12 |
 | Protocol models | no error within 5 minutes each | protocol 2.7 M states, pipeline 30.2 M states, both clean | `make model` |
 
 ## Status
@@ -95,9 +85,13 @@ Closed: the five RTL corrections after release 1.0 (SPI requests across a
 chip reset, one count for each upset in a word, the first free place, no
 place in a retired way, and the message held at a core or link reset
 counted in `FLITS_DISCARDED`), each in the specification's RTL freeze table
-with the bench run that fails without it and passes with it; `tx_valid`
-and `rx_ready` held to 5.0 ns on both edges of `tx_clk` and met at every
-corner in closing-11; the interface and models pages corrected, with the
+with the bench run that fails without it and passes with it, laid out and
+signed off as release 1.1 (run closing-12); `tx_valid` and `rx_ready` held
+to 5.0 ns on both edges of `tx_clk` and met at every corner; `shift`-mode
+hold planned on each ECO round's extraction, one corner a session, with
+delay cells before the scan-data pins short of it (`flow/eco_shift.tcl`),
+and the drivers of nets over their slew limit buffered (`flow/eco_drv.tcl`);
+the GDS steps stamped by their inputs' content; the interface and models pages corrected, with the
 reference model and its 54 scenarios in line with the chip; the floorplan without a north-south barrier (the tag column at the
 east end, derived in the specification), timing repair on the global routes
 and, by four ECO rounds, on the routed and extracted database, with setup
@@ -115,35 +109,27 @@ the DRC classes of run final-2 and the pSD.b marker of closing-5 and
 closing-7, the static drop record with the macros' supply pins
 (`doc/ir.rst`, with release-1's maps beside final-2's on one scale), MBIST
 on the final netlist with a stuck cell that must fail, the hand-off views
-(`make views`, built in release-1 from its own database; each corner's
+(`make views`, built in closing-12 from its own database; each corner's
 SPEF scaled as the flow's extraction is), the pinout, the integration notes, every surviving mutant
-listed, the release run of one commit from start to end (release-1, at
-a2730a0, with `signoff run --release`), and CI in 9 to 20 minutes from a clean clone (15.7 minutes at
+listed, release 1.0's run of one commit from start to end (release-1, at
+a2730a0, with `signoff run --release`), release 1.1's sign-off in full and
+with `signoff run --release` (closing-12), and CI in 9 to 20 minutes from a clean clone (15.7 minutes at
 7400515 and 19.4 minutes at 3ed0811 on this machine, beside the closing
 run; 8.9 minutes at 875bfa7 on the previous one).
 
 Open:
 
-- The corrected RTL is not signed off. Run closing-11 misses scan-in hold
-  of `rx_data[5]` in `shift` mode by 0.369 ns (slow corner; the flow's
-  five delay cells give 2.99 ns of the 3.57 ns that the clock takes to the
-  chain's head register) and the slew limit at four pins (worst 3.62 ns,
-  not yet traced). Both need an ECO on its database or a new run. The
-  views and pinout stay release 1.0's until then.
 - A place counts, up to 3, the writes that follow each failing lookup. A
   repeated failure of a word whose lookup was followed by three or more
   writes of that word before the failure was logged does not count again.
   No bench run reaches this.
-- The strict antenna deck marks 58 shapes in run closing-11's GDS, not yet
-  grouped into nets.
-- Five nets break the antenna ratio of 200 under a stricter copy of the
-  kit's antenna deck, which counts a protection diode only once the metal
-  being etched joins it: four on gates inside SRAM macros A3, A0 and T0,
-  nearest address and byte-mask pins driven by long-wire buffers
-  (256.4, 237.2, 229.4, 201.6), and one buffer input (200.5). Sign-off's
-  `antenna` check and the kit's own deck pass them; three are over 220.
-  The fix, a diode beside each macro input, changes the layout and needs
-  a new run (`runs/release-1.rst`).
+- Six pairs of gates inside SRAM macros A1, A3, A0 and T2 break the
+  antenna ratio of 200 under a stricter copy of the kit's antenna deck,
+  which counts a protection diode only once the metal being etched joins
+  it (261.2, 255.9, 237.3, 229.3, 204.6 and 203.8, in closing-11's GDS
+  and closing-12's alike; `runs/closing-12.rst`). Sign-off's `antenna`
+  check and the kit's own deck pass them; four are over 220. The fix, a
+  diode beside each macro input, changes the layout and needs a new run.
 - The first ECO round's session still reads 0.37 ns better than its
   routed result (closing-10: +0.057 ns, then -0.311 ns): a fanout buffer
   that repair_design adds is timed with no wire on its output net and the
@@ -192,7 +178,7 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `make core-bench` | read-hit latency and scrub pass length from the core-level bench |
 | `make signoff` | every stage from a clean checkout to GDS, the timing at global route and on extracted wires, then `signoff run` in full with the own checks beside it (several hours, outside CI; `FLOW_THREADS` and `SIGNOFF_CORES` set the threads) |
-| `make stitch cts route eco finish gds` | the stages after placement, each on a copy of the one before; `route` balances the core clock tree on a global route of its own, then routes again and repairs; `eco` repairs slew, load and clock-pin slew on the routed, extracted database in four rounds, each from a fresh extraction, buffers the macro input pins and cells that the routed wires leave over their limits, repairs setup by sizing cells alone on the extracted wires and hold by delay buffers, and routes the changed nets again |
+| `make stitch cts route eco finish gds` | the stages after placement, each on a copy of the one before; `route` balances the core clock tree on a global route of its own, then routes again and repairs; `eco` repairs slew, load and clock-pin slew on the routed, extracted database in four rounds, each from a fresh extraction, buffers the macro input pins, the cells over their load limit and the drivers of nets over their slew limit that the routed wires leave, repairs setup by sizing cells alone on the extracted wires and hold by delay buffers, puts delay cells before the scan-data pins that miss hold in `shift`, and routes the changed nets again |
 | `make timing-repair timing-route timing-final` | timing of each mode, one corner a session, with core skew at global route |
 | `make own-checks` | utilization, core skew on extracted wires, scan shift, MBIST and reset on the final netlist, static drop, core bench |
 | `make check-drop-test`, `make check-mbist-test` | the drop and MBIST checks on bad inputs (a pad off the ring, a macro pin off the grid, a stuck SRAM cell) |
