@@ -113,7 +113,7 @@ on the final netlist with a stuck cell that must fail, the hand-off views
 SPEF scaled as the flow's extraction is), the pinout, the integration notes, every surviving mutant
 listed, release 1.0's run of one commit from start to end (release-1, at
 a2730a0, with `signoff run --release`), release 1.1's sign-off in full and
-with `signoff run --release` (closing-12), and CI in 9 to 20 minutes from a clean clone (15.7 minutes at
+with `signoff run --release` (closing-12), and CI in 9 to 20 minutes from a clean clone (12.1 minutes at d29f213, 15.7 minutes at
 7400515 and 19.4 minutes at 3ed0811 on this machine, beside the closing
 run; 8.9 minutes at 875bfa7 on the previous one).
 
@@ -164,7 +164,7 @@ lock,design,bench,mutants,coverage` followed by the unit benches (code, link
 side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test and `signoff run --early`.
-From a clean clone with an empty HOME it took 13.4 minutes at commit 1e31fe4 and 11.7 minutes at bd66315 (this machine, beside run closing-11), 16.1 minutes at commit 6ee01fa (this machine, beside hand-run timing sessions), 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
+From a clean clone with an empty HOME it took 12.1 minutes at commit d29f213 (this machine, with no run beside it), 13.4 minutes at commit 1e31fe4 and 11.7 minutes at bd66315 (this machine, beside run closing-11), 16.1 minutes at commit 6ee01fa (this machine, beside hand-run timing sessions), 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
 minutes at 88d2b55, 1507cde and 3d4d117, each beside a flow run, 14 minutes
 at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at earlier commits
 with flow runs beside them.
