@@ -188,6 +188,11 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
 repair_timing -hold -hold_margin $eco_hold_margin
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
+
+# Give the macro pins that new buffers now drive diodes of their own (flow/macro_diodes.tcl)
+source flow/macro_diodes.tcl
+macro_diodes
+
 # Legalize only the new and resized cells
 # With every cell free, legalizing 168 resized and 204 new cells moved 1,252
 # others, and the detailed router then stalled at about 920 markers on the

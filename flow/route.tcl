@@ -151,6 +151,13 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_timing.rpt
+
+# Set a diode beside each gate on the macros' input nets (flow/macro_diodes.tcl)
+source flow/macro_diodes.tcl
+global_route -start_incremental -allow_congestion
+macro_diodes
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_diodes.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -119,6 +119,12 @@ set antenna_iterations 5
 set antenna_margin 30
 # Rounds of diode repair and rerouting after detailed routing
 set antenna_route_rounds 3
+# Diode beside each gate on a macro's input nets, counted as present within
+# this distance of the gate (beyond the keep-out for a macro pin)
+set diode_cell sg13g2_antennanp
+set diode_reach 20.0
+# Rows beyond a macro's keep-out that hold its pins' diodes
+set diode_rows 3
 set route_threads 8
 set route_iterations 64
 
