@@ -6,8 +6,10 @@ DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_CLIP := $(DRC_PYTHON) flow/drc_clip.py --threads $(FLOW_THREADS)
 DRC_STAGE := flow/run_stage.sh $(DRC_OUT)
 DRC_CASES := tests/cases/drc
+DRC_ANTENNA := $(DRC_PYTHON) flow/antenna_strict.py --threads $(FLOW_THREADS)
+DRC_ANTENNA_CASES := tests/cases/antenna
 
-.PHONY: drc-joints drc-fill drc-density drc-clip drc-test
+.PHONY: drc-joints drc-fill drc-density drc-clip drc-test check-antenna-strict check-antenna-strict-test
 
 # Inputs are taken as they are, so that no flow stage is rerun for a check
 DRC_PDN_IN ?= $(FLOW_OUT)/2_4_scan.odb
@@ -60,3 +62,16 @@ drc-test:
 	$(DRC_CLIP) $(DRC_CASES)/fill_end_cap.txt --out $(DRC_OUT)/test/fill_end_cap --expect markers --rules GFil.j
 	$(DRC_CLIP) $(DRC_CASES)/fill_crossing.txt --out $(DRC_OUT)/test/fill_crossing --rules GFil.j,GFil.c
 	$(DRC_CLIP) $(DRC_CASES)/nwell_notch.txt --out $(DRC_OUT)/test/nwell_notch --expect markers --rules NW.b
+
+# Antenna ratios of the final layout, macros included, a diode counted only from the metal that joins it
+check-antenna-strict:
+	$(DRC_ANTENNA) $(DRC_FINAL) --out $(DRC_OUT)/antenna_strict
+
+# The strict antenna check on drawn cases, with the kit's deck beside it on two of them
+check-antenna-strict-test:
+	$(DRC_ANTENNA) $(DRC_ANTENNA_CASES)/diode_on_metal4.txt --out $(DRC_OUT)/antenna_test/diode_on_metal4 --expect fail
+	$(DRC_ANTENNA) $(DRC_ANTENNA_CASES)/diode_on_metal4.txt --out $(DRC_OUT)/antenna_test/diode_on_metal4_kit --deck kit
+	$(DRC_ANTENNA) $(DRC_ANTENNA_CASES)/diode_on_metal2.txt --out $(DRC_OUT)/antenna_test/diode_on_metal2
+	$(DRC_ANTENNA) $(DRC_ANTENNA_CASES)/no_diode.txt --out $(DRC_OUT)/antenna_test/no_diode --expect fail
+	$(DRC_ANTENNA) $(DRC_ANTENNA_CASES)/no_diode.txt --out $(DRC_OUT)/antenna_test/no_diode_kit --deck kit --expect fail
+	$(DRC_ANTENNA) $(DRC_ANTENNA_CASES)/near_limit.txt --out $(DRC_OUT)/antenna_test/near_limit

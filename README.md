@@ -185,6 +185,7 @@ Other targets:
 | `make views` | hand-off views of the final database: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC per mode (`doc/integration.rst`) |
 | `make pinout PINOUT_RUN=NAME` | `doc/pinout.rst` from the final database |
 | `make drc-test`, `drc-joints`, `drc-fill`, `drc-density`, `drc-clip` | the kit's rule deck on drawn cases and on clips of a stage's layout |
+| `make check-antenna-strict`, `check-antenna-strict-test` | the kit's antenna deck on the final GDS, macros included, with a diode counted only from the metal that joins it to the gate (a marker up to a ratio of 220 stands), and the same on drawn cases |
 
 `build/` is meant to be a link to a cache folder outside the checkout. Every
 stage is redone when the content of its inputs changes.
