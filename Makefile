@@ -21,6 +21,7 @@ ci-function:
 ci-flow:
 	$(MAKE) place
 	$(MAKE) flow-check
+	$(MAKE) check-antenna-strict-test
 
 # Check the lock, the design description and the bench, with mutants and coverage
 bench-signoff:
@@ -72,7 +73,7 @@ signoff: $(FLOW_OUT)/final.gds
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
 
-own-checks: check-final-targets check-final-skew check-scan check-mbist check-reset check-drop core-bench
+own-checks: check-final-targets check-final-skew check-scan check-mbist check-reset check-drop check-antenna-strict core-bench
 
 check-final-targets:
 	$(NEED_FINAL)

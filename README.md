@@ -163,7 +163,8 @@ This runs, side by side, `signoff run signoff/colfax_l2c.toml --only
 lock,design,bench,mutants,coverage` followed by the unit benches (code, link
 side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
-on the placed database, the pinout generator's test and `signoff run --early`.
+on the placed database, the pinout generator's test, `signoff run --early`
+and the strict antenna check on its drawn cases.
 From a clean clone with an empty HOME it took 12.1 minutes at commit d29f213 (this machine, with no run beside it), 13.4 minutes at commit 1e31fe4 and 11.7 minutes at bd66315 (this machine, beside run closing-11), 16.1 minutes at commit 6ee01fa (this machine, beside hand-run timing sessions), 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
 minutes at 88d2b55, 1507cde and 3d4d117, each beside a flow run, 14 minutes
 at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at earlier commits
@@ -180,7 +181,7 @@ Other targets:
 | `make signoff` | every stage from a clean checkout to GDS, the timing at global route and on extracted wires, then `signoff run` in full with the own checks beside it (several hours, outside CI; `FLOW_THREADS` and `SIGNOFF_CORES` set the threads) |
 | `make stitch cts route eco finish gds` | the stages after placement, each on a copy of the one before; `route` balances the core clock tree on a global route of its own, then routes again and repairs; `eco` repairs slew, load and clock-pin slew on the routed, extracted database in four rounds, each from a fresh extraction, buffers the macro input pins, the cells over their load limit and the drivers of nets over their slew limit that the routed wires leave, repairs setup by sizing cells alone on the extracted wires and hold by delay buffers, puts delay cells before the scan-data pins that miss hold in `shift`, and routes the changed nets again |
 | `make timing-repair timing-route timing-final` | timing of each mode, one corner a session, with core skew at global route |
-| `make own-checks` | utilization, core skew on extracted wires, scan shift, MBIST and reset on the final netlist, static drop, core bench |
+| `make own-checks` | utilization, core skew on extracted wires, scan shift, MBIST and reset on the final netlist, static drop, strict antenna ratios on the final GDS, core bench |
 | `make check-drop-test`, `make check-mbist-test` | the drop and MBIST checks on bad inputs (a pad off the ring, a macro pin off the grid, a stuck SRAM cell) |
 | `make views` | hand-off views of the final database: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC per mode (`doc/integration.rst`) |
 | `make pinout PINOUT_RUN=NAME` | `doc/pinout.rst` from the final database |
