@@ -190,8 +190,17 @@ rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
 
 # Give the macro pins that new buffers now drive diodes of their own (flow/macro_diodes.tcl)
+# The proc fixes a pin's diode on sites free of other fixed diodes, for the
+# legalizer to move the cells there. Here the old cells are locked below, so
+# the new diodes are left free instead, since fixed ones would overlap them.
 source flow/macro_diodes.tcl
-macro_diodes
+if {[macro_diodes]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $cells_before [$inst getName]] && [[$inst getMaster] getName] eq $diode_cell} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 
 # Legalize only the new and resized cells
 # With every cell free, legalizing 168 resized and 204 new cells moved 1,252
