@@ -2116,6 +2116,54 @@ module colfax_l2c_tb;
     check_counters();
   endtask
 
+  // MBIST_START with read hits held in the chip by tx_ready low. Reads behind a full transmit side
+  // wait in the receive FIFO and the request register, which take no slot or entry, and the test
+  // must wait for them. tx_ready returns long after the drain's quiet period.
+  localparam int MBIST_HELD_READS = 12;
+  localparam int MBIST_HELD_CYCLES = 60;
+
+  task automatic mbist_over_held_reads(logic [21:0] line);
+    host_request reads[$];
+    host_request write_message;
+    bit written;
+
+    ensure_cached(line);
+    settle();
+    tx_ready_want = 1'b0;
+    wait_link_cycles(2);
+    for (int index = 0; index < MBIST_HELD_READS; index++) reads.push_back(send_read({line, 2'(index)}));
+    wait_link_cycles(MBIST_HELD_READS + 2);
+    if (host_queue.size() != 0 || sending) fail("bench: held reads not all sent");
+
+    // Queue a write hit and a read of its word for the window, and release them when rx_ready falls
+    host_hold = 1'b1;
+    write_message = send_write({line, 2'd2}, 8'hF0, 64'h5A3C_96E1_0000_0000);
+    reads.push_back(send_read({line, 2'd2}));
+    written = 1'b0;
+    fork
+      begin
+        set_control(model.control | CONTROL_MBIST_START);
+        written = 1'b1;
+      end
+    join_none
+    wait_ready(1'b0, 8000.0, "MBIST_START with reads held");
+    host_hold = 1'b0;
+    wait_link_cycles(START_WINDOW + MBIST_HELD_CYCLES);
+    if (host_queue.size() != 0 || sending) fail("bench: window messages not all started");
+    note($sformatf("write and read started %0.0f and %0.0f link cycles after E, tx_ready raised %0.0f after E",
+                   (write_message.start_time - ready_fall_time) / LINK_PERIOD - 1.0,
+                   (reads[MBIST_HELD_READS].start_time - ready_fall_time) / LINK_PERIOD - 1.0,
+                   ($realtime - ready_fall_time) / LINK_PERIOD - 1.0));
+    wait (written);
+    tx_ready_want = 1'b1;
+    finish_mbist("SPI start with reads held by tx_ready");
+    settle();
+    if (!write_message.write_hit) fail("bench: write in the window modelled as a miss");
+    foreach (reads[index]) require_outcome(reads[index], OUTCOME_HIT, $sformatf("held read %0d", index));
+    check_counter(CNT_READ_HITS);
+    check_counter(CNT_WRITE_HITS);
+  endtask
+
   task automatic test_mbist();
     int way;
     logic [31:0] value;
@@ -2123,6 +2171,9 @@ module colfax_l2c_tb;
 
     note("MBIST by SPI while a fill is half sent");
     mbist_in_fill(2, 90);
+
+    note("MBIST by SPI with read hits held by tx_ready low");
+    mbist_over_held_reads(line_address(6, 93));
 
     note("MBIST by the mbist_en pin in mid-traffic");
     cache_lines(3, 95, 4);
