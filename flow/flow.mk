@@ -205,7 +205,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detailed_route
 # kit's masters
 FLOW_EXTRACT = $(FLOW_OPENROAD) flow/extract.tcl
 .PHONY: eco
-eco: $(FLOW_OUT)/5_3_eco_5.odb
+eco: $(FLOW_OUT)/5_3_eco_6.odb
 
 # One round: $(1) the routed database in, $(2) the round's name, $(3) the database out,
 # $(4) extra planning steps, run after the shift-mode plan
@@ -282,14 +282,24 @@ $(FLOW_OUT)/5_3_eco_4.odb: $(FLOW_OUT)/stamps/eco_4
 $(FLOW_OUT)/stamps/eco_5: $(FLOW_OUT)/5_3_eco_4.odb $(FLOW_ECO_FILES) flow/eco_path.tcl FLOW_FORCE
 	$(FLOW_STAMP)
 
-FLOW_ECO_PATH = $(FLOW_STAGE) eco_5_path env FLOW_ECO_DB=$(FLOW_OUT)/5_3_eco_4.odb FLOW_ECO_SPEF=$(FLOW_OUT)/5_3_eco_4.spef \
-	  FLOW_ECO_PLAN=$(FLOW_OUT)/eco_5_plan.tcl FLOW_ECO_NAME=eco_5 $(FLOW_OPENROAD) flow/eco_path.tcl
+# One planning script: $(1) the script, $(2) the routed database in, $(3) the round's name
+FLOW_ECO_PLAN_STEP = $(FLOW_STAGE) $(3)_$(basename $(notdir $(1))) env FLOW_ECO_DB=$(2) FLOW_ECO_SPEF=$(2:.odb=.spef) \
+	  FLOW_ECO_PLAN=$(FLOW_OUT)/$(3)_plan.tcl FLOW_ECO_NAME=$(3) $(FLOW_OPENROAD) $(1)
 
 $(FLOW_OUT)/5_3_eco_5.odb: $(FLOW_OUT)/stamps/eco_5
-	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco_4.odb,eco_5,$@,$(FLOW_ECO_PATH))
+	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco_4.odb,eco_5,$@,$(call FLOW_ECO_PLAN_STEP,flow/eco_path.tcl,$(FLOW_OUT)/5_3_eco_4.odb,eco_5))
+
+# A sixth round, which also lays again the buffer chains of failing paths
+# that wander far from the line between their ends (flow/eco_chain.tcl)
+$(FLOW_OUT)/stamps/eco_6: $(FLOW_OUT)/5_3_eco_5.odb $(FLOW_ECO_FILES) flow/eco_path.tcl flow/eco_chain.tcl FLOW_FORCE
+	$(FLOW_STAMP)
+
+$(FLOW_OUT)/5_3_eco_6.odb: $(FLOW_OUT)/stamps/eco_6
+	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco_5.odb,eco_6,$@,$(call FLOW_ECO_PLAN_STEP,flow/eco_path.tcl,$(FLOW_OUT)/5_3_eco_5.odb,eco_6) \
+	  && $(call FLOW_ECO_PLAN_STEP,flow/eco_chain.tcl,$(FLOW_OUT)/5_3_eco_5.odb,eco_6))
 
 # Fill cells, the final database, DEF and extracted wires
-$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco_5.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
+$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco_6.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/finish
