@@ -155,9 +155,39 @@ proc crossings {start finish} {
   return $points
 }
 
-# Write the removals and the new chains into the plan
+# Write the new chains into the plan, with the step that takes the old ones out
+# The new chain is set in front of the load, its first buffer is moved onto
+# the driver's net, and the old buffers and the nets between them are
+# deleted. remove_buffers is not used, since inside the round's incremental
+# global route its merge of nets stopped with GRT-0703.
 set plan [open $::env(FLOW_ECO_PLAN) a]
 puts $plan "# Buffer chains laid again, written by flow/eco_chain.tcl"
+puts $plan {proc eco_chain_relay {driver first old} {
+  set block [ord::get_db_block]
+  set slash [string last / $driver]
+  set net [[[$block findInst [string range $driver 0 [expr {$slash - 1}]]] findITerm [string range $driver [expr {$slash + 1}] end]] getNet]
+  set input [[$block findInst $first] findITerm A]
+  $input disconnect
+  $input connect $net
+  set nets {}
+  foreach name $old {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && $output ne $net} {
+      lappend nets $output
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach old_net $nets {
+    foreach iterm [$old_net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne $::diode_cell} {
+        error "eco_chain: [$old_net getName] still has [[$iterm getInst] getName]"
+      }
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $old_net
+  }
+}}
 set count 0
 foreach item $runs {
   lassign $item driver run load length direct slack
@@ -181,8 +211,6 @@ foreach item $runs {
     }
   }
 
-  set names [lmap cell $run {$cell getName}]
-  puts $plan "remove_buffers [list {*}$names]"
   set target [[$load getInst] getName]/[[$load getMTerm] getName]
   for {set k [expr {[llength $points] - 1}]} {$k >= 0} {incr k -1} {
     set buffer eco_chain_$::env(FLOW_ECO_NAME)_$count
@@ -190,6 +218,8 @@ foreach item $runs {
     puts $plan "insert_buffer -buffer_cell $chain_cell -load_pins \[get_pins [list $target]\] -location [list [lindex $points $k]] -buffer_name $buffer -net_name ${buffer}_net"
     set target $buffer/A
   }
+  set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  puts $plan [list eco_chain_relay $driver_name $buffer [lmap cell $run {$cell getName}]]
   puts [format "eco_chain: %d buffers from %s to %s, %.0f um of chain for %.0f um between the ends, path slack %.3f ns: %d new buffers at %s" \
     [llength $run] [[$driver getInst] getName] [[$load getInst] getName] $length $direct $slack [llength $points] $points]
 }
