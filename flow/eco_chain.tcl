@@ -156,22 +156,40 @@ proc crossings {start finish} {
 }
 
 # Write the new chains into the plan, with the step that takes the old ones out
-# The new chain is set in front of the load, its first buffer is moved onto
+# Each new buffer is set in front of the load, or of the buffer set before
+# it, and found again as the driver of that pin's net, since insert_buffer
+# adds a number to the name it is given. The first buffer is then moved onto
 # the driver's net, and the old buffers and the nets between them are
 # deleted. remove_buffers is not used, since inside the round's incremental
 # global route its merge of nets stopped with GRT-0703.
 set plan [open $::env(FLOW_ECO_PLAN) a]
 puts $plan "# Buffer chains laid again, written by flow/eco_chain.tcl"
-puts $plan {proc eco_chain_relay {driver first old} {
+puts $plan {proc eco_chain_lay {driver load points old cell name} {
   set block [ord::get_db_block]
+  set target [get_pins $load]
+  set count 0
+  foreach point [lreverse $points] {
+    insert_buffer -buffer_cell $cell -load_pins $target -location $point -buffer_name ${name}_$count -net_name ${name}_${count}_net
+    incr count
+    set first ""
+    foreach iterm [[[sta::sta_to_db_pin $target] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$first eq "" || [[$first getMaster] getName] ne $cell} {
+      error "eco_chain: no new buffer in front of [get_full_name $target]"
+    }
+    set target [get_pins [$first getName]/A]
+  }
   set slash [string last / $driver]
   set net [[[$block findInst [string range $driver 0 [expr {$slash - 1}]]] findITerm [string range $driver [expr {$slash + 1}] end]] getNet]
-  set input [[$block findInst $first] findITerm A]
+  set input [$first findITerm A]
   $input disconnect
   $input connect $net
   set nets {}
-  foreach name $old {
-    set inst [$block findInst $name]
+  foreach old_name $old {
+    set inst [$block findInst $old_name]
     set output [[$inst findITerm X] getNet]
     if {$output ne "NULL" && $output ne $net} {
       lappend nets $output
@@ -187,6 +205,7 @@ puts $plan {proc eco_chain_relay {driver first old} {
     }
     odb::dbNet_destroy $old_net
   }
+  puts "eco_chain: [llength $old] buffers from $driver to $load replaced by $count"
 }}
 set count 0
 foreach item $runs {
@@ -211,15 +230,11 @@ foreach item $runs {
     }
   }
 
-  set target [[$load getInst] getName]/[[$load getMTerm] getName]
-  for {set k [expr {[llength $points] - 1}]} {$k >= 0} {incr k -1} {
-    set buffer eco_chain_$::env(FLOW_ECO_NAME)_$count
-    incr count
-    puts $plan "insert_buffer -buffer_cell $chain_cell -load_pins \[get_pins [list $target]\] -location [list [lindex $points $k]] -buffer_name $buffer -net_name ${buffer}_net"
-    set target $buffer/A
-  }
   set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-  puts $plan [list eco_chain_relay $driver_name $buffer [lmap cell $run {$cell getName}]]
+  set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+  puts $plan [list eco_chain_lay $driver_name $load_name $points [lmap cell $run {$cell getName}] $chain_cell \
+    eco_chain_$::env(FLOW_ECO_NAME)_$count]
+  incr count
   puts [format "eco_chain: %d buffers from %s to %s, %.0f um of chain for %.0f um between the ends, path slack %.3f ns: %d new buffers at %s" \
     [llength $run] [[$driver getInst] getName] [[$load getInst] getName] $length $direct $slack [llength $points] $points]
 }
