@@ -9,6 +9,8 @@ import time
 
 import pya
 
+from drawn_cases import draw_boxes
+
 label = "antenna strict"
 stand_ratio = 220.0
 
@@ -37,16 +39,7 @@ os.makedirs(args.out, exist_ok=True)
 gds = args.gds
 if gds.endswith(".txt"):
     layout = pya.Layout()
-    drawn = layout.create_cell(args.topcell)
-    with open(args.gds) as boxes_file:
-        for number, line in enumerate(boxes_file, 1):
-            fields = line.split("#")[0].split()
-            if not fields:
-                continue
-            if len(fields) != 5 or fields[0].count("/") != 1:
-                sys.exit(f"{label}: {args.gds} line {number} is not 'layer/datatype x0 y0 x1 y1'")
-            layer_number, datatype = map(int, fields[0].split("/"))
-            drawn.shapes(layout.layer(layer_number, datatype)).insert(pya.DBox(*map(float, fields[1:])))
+    draw_boxes(args.gds, layout, args.topcell, label)
     gds = os.path.join(args.out, "drawn.gds")
     layout.write(gds)
     print(f"{label}: drew {args.gds} into {gds}")

@@ -9,6 +9,8 @@ import time
 
 import pya
 
+from drawn_cases import draw_boxes
+
 label = "drc clip"
 kit_drc = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc")
 
@@ -51,16 +53,7 @@ os.makedirs(args.out, exist_ok=True)
 start = time.time()
 layout = pya.Layout()
 if args.gds.endswith(".txt"):
-    drawn = layout.create_cell(args.topcell)
-    with open(args.gds) as boxes_file:
-        for number, line in enumerate(boxes_file, 1):
-            fields = line.split("#")[0].split()
-            if not fields:
-                continue
-            if len(fields) != 5 or fields[0].count("/") != 1:
-                sys.exit(f"{label}: {args.gds} line {number} is not 'layer/datatype x0 y0 x1 y1'")
-            layer_number, datatype = map(int, fields[0].split("/"))
-            drawn.shapes(layout.layer(layer_number, datatype)).insert(pya.DBox(*map(float, fields[1:])))
+    drawn = draw_boxes(args.gds, layout, args.topcell, label)
     if not windows:
         extent = drawn.dbbox()
         windows.append((extent.left, extent.bottom, extent.right, extent.top))
