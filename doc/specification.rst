@@ -438,6 +438,31 @@ Routing its changed nets and the clock trunks that it routes afresh took
 ``closing-7``; a margin of 0.15 ns in run ``closing-8`` changed more nets a
 round, and routing then took 0.30 to 0.45 ns off.
 
+The fifth and sixth ECO rounds also change what sizing cannot. The fifth
+puts a ``sg13g2_buf_8`` beside each output over 0.6 ns of slew on a path
+under the setup margin (``flow/eco_path.tcl``). The sixth replaces each
+chain of single-load buffers on such a path that is over twice as long as
+the distance between its ends by buffers on the line between them, one on
+each side of every macro keep-out that the line crosses
+(``flow/eco_chain.tcl``). In run ``closing-13`` the enable of the TX
+FIFO's entry 15 clock gate read -0.489 ns after the fourth round, behind a
+``sg13g2_nor2_2`` on 0.143 pF of routed wire and ten buffers round T1 and
+T2, then -0.221 ns after the fifth and +0.060 ns after the sixth.
+
+Each gate on a net into a macro has a protection diode
+(``sg13g2_antennanp``) of its own, set after timing repair at global
+routing (``flow/macro_diodes.tcl``). A macro pin's diode is fixed in one of
+the first three rows beyond the keep-out, in front of the pin, so that the
+route joins it before it reaches the pin, and each ECO round sets diodes
+again for the pins that its new buffers drive. A macro's own wire takes up
+to 41% of the ratio of 200 that the technology LEF allows, and OpenROAD's
+antenna check does not see the gates inside the macros. With diodes only
+where that check asked for them, run ``closing-12`` left six pairs of gates
+inside the macros at ratios of 204 to 261 when a diode is counted only from
+the metal that joins it, which the kit's own deck does not do. The own
+check ``make check-antenna-strict`` runs the kit's deck with that count on
+the final GDS, and it fails on any marker but a ratio of 220 or less.
+
 Power grid
 ----------
 
