@@ -120,8 +120,8 @@ SPEF scaled as the flow's extraction is), the pinout, the integration notes, eve
 listed, release 1.0's run of one commit from start to end (release-1, at
 a2730a0, with `signoff run --release`), release 1.1's and release 1.2's
 sign-off in full and with `signoff run --release` (closing-12,
-closing-13), and CI in 9 to 37 minutes from a clean clone (37.2 minutes
-at 522b86a beside run closing-13's sign-off, 12.1 minutes at d29f213, 15.7 minutes at
+closing-13), and CI in 9 to 38 minutes from a clean clone (37.2 minutes
+at 5cc2336 with no run beside it, 12.1 minutes at d29f213, 15.7 minutes at
 7400515 and 19.4 minutes at 3ed0811 on this machine, beside the closing
 run; 8.9 minutes at 875bfa7 on the previous one).
 
@@ -151,6 +151,10 @@ Open:
 - `flow/eco_path.tcl` and `flow/eco_chain.tcl` open the same slow-corner
   session in the same 12 lines (`duplicates`); they are left so that the
   flow stays the one that built release 1.2.
+- CI took 37.2 minutes at 5cc2336 with nothing beside it, against 12.1
+  minutes at d29f213 on the previous machine: the sign-off bench build
+  took 17 minutes and the mutants 18. The cause (this machine, or the
+  `mbist` run's longer bench) has not been measured apart.
 - The first ECO round's session still reads 0.37 ns better than its
   routed result (closing-10: +0.057 ns, then -0.311 ns): a fanout buffer
   that repair_design adds is timed with no wire on its output net and the
@@ -186,7 +190,7 @@ side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test, `signoff run --early`
 and the strict antenna check on its drawn cases.
-From a clean clone with an empty HOME it took 37.2 minutes at commit 522b86a (this machine, beside run closing-13's sign-off on 12 threads), 12.1 minutes at commit d29f213 (this machine, with no run beside it), 13.4 minutes at commit 1e31fe4 and 11.7 minutes at bd66315 (this machine, beside run closing-11), 16.1 minutes at commit 6ee01fa (this machine, beside hand-run timing sessions), 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
+From a clean clone with an empty HOME it took 37.2 minutes at commit 5cc2336 (this machine, with no run beside it: the sign-off bench build 17 minutes and the mutants 18 minutes of it) and 37.2 minutes at 522b86a (beside run closing-13's sign-off on 12 threads), 12.1 minutes at commit d29f213 (this machine, with no run beside it), 13.4 minutes at commit 1e31fe4 and 11.7 minutes at bd66315 (this machine, beside run closing-11), 16.1 minutes at commit 6ee01fa (this machine, beside hand-run timing sessions), 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
 minutes at 88d2b55, 1507cde and 3d4d117, each beside a flow run, 14 minutes
 at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at earlier commits
 with flow runs beside them.
