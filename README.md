@@ -152,9 +152,9 @@ Open:
   session in the same 12 lines (`duplicates`); they are left so that the
   flow stays the one that built release 1.2.
 - CI took 37.2 minutes at 5cc2336 with nothing beside it, against 12.1
-  minutes at d29f213 on the previous machine: the sign-off bench build
-  took 17 minutes and the mutants 18. The cause (this machine, or the
-  `mbist` run's longer bench) has not been measured apart.
+  minutes at d29f213: the sign-off bench build took 17 minutes and the
+  mutants 18. Whether the machine or the `mbist` run's longer bench
+  causes it has not been measured.
 - The first ECO round's session still reads 0.37 ns better than its
   routed result (closing-10: +0.057 ns, then -0.311 ns): a fanout buffer
   that repair_design adds is timed with no wire on its output net and the
