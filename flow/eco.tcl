@@ -189,11 +189,16 @@ repair_timing -hold -hold_margin $eco_hold_margin
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
 
-# Give the macro pins that new buffers now drive diodes of their own (flow/macro_diodes.tcl)
-# The proc fixes a pin's diode on sites free of other fixed diodes, for the
-# legalizer to move the cells there. Here the old cells are locked below, so
-# the new diodes are left free instead, since fixed ones would overlap them.
+# Set the new cells that drive only macro pins in the free rows before them,
+# and give the gates on the nets into the macros their diodes
+# (flow/macro_diodes.tcl). A gate that a new buffer now drives takes its own
+# diode onto the buffer's net. macro_diodes fixes a new macro pin's diode on
+# sites free of other fixed diodes, for the legalizer to move the cells
+# there. Here the old cells are locked below, so the new diodes are left
+# free instead, since fixed ones would overlap them.
 source flow/macro_diodes.tcl
+set fronts [move_to_macro_fronts $cells_before]
+set front_places [lmap inst $fronts {$inst getLocation}]
 if {[macro_diodes]} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $cells_before [$inst getName]] && [[$inst getMaster] getName] eq $diode_cell} {
@@ -220,6 +225,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_macro_fronts $fronts $front_places
 
 # Take the detailed wires off every net whose pins changed or moved
 lassign [eco_snapshot] cells_after nets_after

@@ -33,8 +33,10 @@ set driver_reach 80.0
 set largest {buf sg13g2_buf_16 inv sg13g2_inv_16}
 
 set block [ord::get_db_block]
+# A macro's clock pin by its own place; flow/eco.tcl then sets a buffer
+# that drives only macro pins in the free rows before them
 proc centre {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }

@@ -102,6 +102,28 @@ plan.append(("T2", "R0", column_x, column_y))
 plan.append(("T1", "MX", column_x, column_y + tag_height + gap))
 plan.append(("T0", "R0", column_x, column_y + 2 * tag_height + gap + channel))
 
+# The rows in front of a macro's pins, just beyond its keep-out
+# They hold the pins' diodes (flow/macro_diodes.tcl) and the buffers that the
+# ECO rounds set in front of the pins. A placement blockage keeps them free of
+# other cells until the diodes go in at global routing (flow/route.tcl).
+# Run closing-13 had the first 13 rows before tag macro T1's pins 93 to 98%
+# full, and its first ECO round's clock buffer for T1's clock pins stood
+# 100 um beyond them.
+front_rows = int(settings["diode_rows"])
+
+
+def front_strip(inst):
+    """Lower and upper edge of the free rows before the macro's pin edge."""
+    box = inst.getBBox()
+    if inst.getOrient() == "R0":
+        edge = box.yMin() - halo
+        top = core.yMin() + (edge - core.yMin()) // row_height * row_height
+        return top - front_rows * row_height, edge
+    edge = box.yMax() + halo
+    first = core.yMin() + -(-(edge - core.yMin()) // row_height) * row_height
+    return edge, first + front_rows * row_height
+
+
 # Place each macro on the site and row grid, rounding down, with a hard keep-out around it
 core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
 for name, orient, x, y in plan:
@@ -115,6 +137,8 @@ for name, orient, x, y in plan:
     keep_out = (max(box.xMin() - halo, core_box[0]), max(box.yMin() - halo, core_box[1]),
                 min(box.xMax() + halo, core_box[2]), min(box.yMax() + halo, core_box[3]))
     odb.dbBlockage_create(block, *keep_out)
+    low, high = front_strip(inst)
+    odb.dbBlockage_create(block, box.xMin(), low, box.xMax(), high)
     print(f"macros: {name} {inst.getMaster().getName()} {orient} at "
           f"({(x - core.xMin()) / dbu:.2f}, {(y - core.yMin()) / dbu:.2f}) um from the core origin")
 
@@ -135,17 +159,18 @@ for name, orient, _, _ in plan:
                 registers.add(load.getInst())
     if not registers:
         continue
+    strip_low, strip_high = front_strip(inst)
     if orient == "R0":
-        low, high = box.yMin() - halo - band, box.yMin() - halo
+        low, high = strip_low - band, strip_low
     else:
-        low, high = box.yMax() + halo, box.yMax() + halo + band
+        low, high = strip_high, strip_high + band
     region = odb.dbRegion_create(block, f"registers_{name}")
     region.setRegionType("INCLUSIVE")
     odb.dbBox_create(region, box.xMin(), low, box.xMax(), high)
     for register in registers:
         region.addInst(register)
     print(f"macros: {len(registers)} output registers of {name} kept within {settings['register_band']:.0f} um "
-          f"of its keep-out")
+          f"of the free rows before its pins")
 
 design.writeDb(f"{out}/2_3_macros.odb")
 print(f"macros: wrote {out}/2_3_macros.odb")

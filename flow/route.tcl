@@ -153,7 +153,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_timing.rpt
 
 # Set a diode beside each gate on the macros' input nets (flow/macro_diodes.tcl)
+# The rows before the macros' pins open first: their placement blockages
+# (flow/macros.py) are the ones that cover no macro.
 source flow/macro_diodes.tcl
+open_macro_fronts
 global_route -start_incremental -allow_congestion
 macro_diodes
 detailed_placement

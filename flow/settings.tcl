@@ -123,7 +123,8 @@ set antenna_route_rounds 3
 # this distance of the gate (beyond the keep-out for a macro pin)
 set diode_cell sg13g2_antennanp
 set diode_reach 20.0
-# Rows beyond a macro's keep-out that hold its pins' diodes
+# Rows beyond a macro's keep-out, before its pins, kept free of placement
+# for the pins' diodes and for the buffers that ECO rounds set there
 set diode_rows 3
 set route_threads 8
 set route_iterations 64
