@@ -26,9 +26,11 @@ the code in [doc/ecc.rst](doc/ecc.rst), the review tables in
 
 ## Targets and results
 
-Release 1.2 is run closing-13 (`runs/closing-13.rst`), built and signed
-off in one checkout on an empty build folder, with every stage run from the
-files of commit d22228b. It lays out release 1.1's RTL with a protection
+Release 1.2 is run closing-13 (`runs/closing-13.rst`), built in one
+checkout on an empty build folder, with every stage run from the files of
+commit d22228b. **It is not signed off**: `signoff` passes it, but its core
+skew misses the specification (own check, below), and the design is signed
+off only when `signoff` gives SIGNOFF PASS and every own check passes. It lays out release 1.1's RTL with a protection
 diode beside each macro input and each other gate on the nets into the
 macros (`flow/macro_diodes.tcl`), and with two more ECO rounds that buffer
 slow drivers and lay again wandering buffer chains of failing paths
@@ -84,8 +86,9 @@ chip reset, one count for each upset in a word, the first free place, no
 place in a retired way, and the message held at a core or link reset
 counted in `FLITS_DISCARDED`), each in the specification's RTL freeze table
 with the bench run that fails without it and passes with it, laid out and
-signed off as release 1.1 (run closing-12) and again, with the diodes
-below, as release 1.2 (run closing-13); the antenna faults inside the SRAM
+signed off as release 1.1 (run closing-12) and laid out again, with the
+diodes below, as release 1.2 (run closing-13, not signed off: core skew);
+the antenna faults inside the SRAM
 macros under the strict count, closed by a diode beside each macro input
 and each other gate on the nets into the macros (`flow/macro_diodes.tcl`),
 with the strict deck as an own check on the final GDS and on drawn cases
@@ -137,8 +140,8 @@ Open:
   put a clock buffer in front of them for slew, 705 um from the detour
   buffer that drives them, and the legalizer set it 100 um beyond the
   pins, in the channel between T1 and T0; each round then added a diode
-  to that net. Sign-off's `clocks` check passes. A fix changes the clock
-  edits of the ECO rounds and needs a new run.
+  to that net. Sign-off's `clocks` check passes. The miss stands in
+  `signoff/pending` with its figure, and release 1.2 is not signed off.
 - The ECO rounds add a diode for a macro pin whose diode the legalizer has
   set beyond reach (121 to 284 a round in closing-13), and a buffer set in
   front of a macro pin leaves the pin's diode on the net before it: 584 of
@@ -172,7 +175,8 @@ slack.
 ## Tools
 
 The project needs the `signoff` command installed on the machine: it is the
-project's sign-off, and only its `SIGNOFF PASS` counts as signed off. It also
+project's sign-off. A layout is signed off only when `signoff` gives
+`SIGNOFF PASS` and every own check (`make own-checks`) passes. It also
 uses Yosys (with `read_slang`), OpenROAD, Verilator, KLayout, Python 3 and the
 IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, with the OpenROAD platform files at
 `$FLOW_HOME/platforms/ihp-sg13g2`. `make model` also needs `rumur` (Debian
