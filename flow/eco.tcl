@@ -197,6 +197,14 @@ rename eco_design_is_routed design_is_routed
 # there. Here the old cells are locked below, so the new diodes are left
 # free instead, since fixed ones would overlap them.
 source flow/macro_diodes.tcl
+# New diodes are numbered on from the highest in the database: a diode that
+# this round removes must not lend its name to a new one, which the round's
+# snapshot would then take for an old cell and lock where it was created.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^macro_diode_(\d+)$} [$inst getName] -> number] && $number > $macro_diode_count} {
+    set macro_diode_count $number
+  }
+}
 set fronts [move_to_macro_fronts $cells_before]
 set front_places [lmap inst $fronts {$inst getLocation}]
 if {[macro_diodes]} {
