@@ -155,6 +155,19 @@ set eco_hold_cells 0
 source $::env(FLOW_ECO_PLAN)
 puts "eco: $eco_hold_cells delay cells before scan-data pins for shift-mode hold"
 
+# Balance the core clock tree on the extracted wires (flow/balance.tcl)
+# The route stage balances the tree on a global route of its own, which run
+# closing-14 read at 3.459 to 3.869 ns at the slow corner; its extraction
+# after detailed routing read 3.266 to 4.008 ns, 0.743 ns against the
+# specification's 0.6 ns. Each round therefore lifts the early subtrees and
+# takes out delay buffers ahead of the late ones on its own extraction. The
+# timer keeps the extracted wires, and times a new buffer's net without wire.
+source flow/balance.tcl
+proc balance_update {parasitics} {
+  sta::worst_slack_cmd max
+}
+balance_clock_tree extracted 1
+
 # Repair on the routes
 repair_design
 # Slew and load that only the routed wires show (flow/eco_drv.tcl)

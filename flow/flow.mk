@@ -237,7 +237,7 @@ endef
 # run closing-2 it read +0.051 ns where its extracted result read -0.366 ns
 # of setup and -0.092 ns of hold. A second round (trial eco-2) took that to
 # -0.296 and +0.032 ns.
-FLOW_ECO_FILES := flow/eco_drv.tcl flow/macro_diodes.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_pads.tcl flow/eco_shift.tcl flow/eco_view.py flow/eco.tcl flow/route_restore.py \
+FLOW_ECO_FILES := flow/eco_drv.tcl flow/balance.tcl flow/macro_diodes.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_pads.tcl flow/eco_shift.tcl flow/eco_view.py flow/eco.tcl flow/route_restore.py \
   flow/eco_route.tcl $(FLOW_TREE)
 
 $(FLOW_OUT)/stamps/eco_1: $(FLOW_OUT)/5_2_route.odb $(FLOW_ECO_FILES) FLOW_FORCE
