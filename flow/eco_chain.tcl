@@ -1,5 +1,9 @@
 # Colfax-L2C buffer-chain plan for the last timing ECO round
 #
+# Not in the build: the layout of run closing-14 needs no such edit (its
+# rounds meet setup by the fourth). The flow at commit c1e59cd runs this
+# script as a planning step of the sixth ECO round ('make eco').
+#
 # Buffers set at different stages (the detour buffers at the tag column's
 # corners, repair_design's wire buffers, an ECO round's slow-driver buffer)
 # can leave a failing path on a chain that wanders far from the line between

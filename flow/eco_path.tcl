@@ -1,5 +1,9 @@
 # Colfax-L2C slow-driver plan for the last timing ECO round
 #
+# Not in the build: the layout of run closing-14 needs no such edit (its
+# rounds meet setup by the fourth). The flow at commit c1e59cd runs this
+# script as a planning step of the fifth and sixth ECO rounds ('make eco').
+#
 # The rounds repair setup by sizing alone (flow/eco.tcl). A failing path
 # whose driver is already the largest of its kind keeps its miss: in run
 # closing-13 the enable of the TX FIFO's entry 15 clock gate left a

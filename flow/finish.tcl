@@ -1,7 +1,7 @@
 # Colfax-L2C fill cells and final database
 
 source flow/common.tcl
-read_db $out/5_3_eco_6.odb
+read_db $out/5_3_eco_4.odb
 
 # Fill the rows with plain fill cells
 # Decap cells break Metal1 spacing (M1.b) here, so none are used.

@@ -205,10 +205,9 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detailed_route
 # kit's masters
 FLOW_EXTRACT = $(FLOW_OPENROAD) flow/extract.tcl
 .PHONY: eco
-eco: $(FLOW_OUT)/5_3_eco_6.odb
+eco: $(FLOW_OUT)/5_3_eco_4.odb
 
-# One round: $(1) the routed database in, $(2) the round's name, $(3) the database out,
-# $(4) extra planning steps, run after the shift-mode plan
+# One round: $(1) the routed database in, $(2) the round's name, $(3) the database out
 define FLOW_ECO_ROUND
 	$(FLOW_STAGE) $(2)_extract env FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_EXTRACT_DB=$(1) \
 	  FLOW_EXTRACT_SPEF=$(1:.odb=.spef) $(FLOW_EXTRACT)
@@ -223,7 +222,6 @@ define FLOW_ECO_ROUND
 	  FLOW_ECO_SHIFT=$(FLOW_OUT)/$(2)_shift FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl $(FLOW_OPENROAD) flow/eco_shift.tcl
 	$(FLOW_STAGE) $(2)_shift_slow env FLOW_CORNER=slow FLOW_ECO_DB=$(1) FLOW_ECO_SPEF=$(1:.odb=.spef) \
 	  FLOW_ECO_SHIFT=$(FLOW_OUT)/$(2)_shift FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl $(FLOW_OPENROAD) flow/eco_shift.tcl
-	$(4)
 	$(FLOW_STAGE) $(2)_view $(FLOW_ODB_PYTHON) flow/eco_view.py $(1) $(FLOW_OUT)/$(2)_in_view.odb
 	$(FLOW_STAGE) $(2) env FLOW_ECO_IN=$(FLOW_OUT)/$(2)_in_view.odb FLOW_ECO_SPEF=$(1:.odb=.spef) FLOW_ECO_NAME=$(2) \
 	  FLOW_ECO_PLAN=$(FLOW_OUT)/$(2)_plan.tcl FLOW_ECO_OUT=$(FLOW_OUT)/$(2)_view.odb $(FLOW_OPENROAD) flow/eco.tcl
@@ -277,29 +275,8 @@ $(FLOW_OUT)/stamps/eco_4: $(FLOW_OUT)/5_3_eco_3.odb $(FLOW_ECO_FILES) FLOW_FORCE
 $(FLOW_OUT)/5_3_eco_4.odb: $(FLOW_OUT)/stamps/eco_4
 	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco_3.odb,eco_4,$@)
 
-# A fifth round, which also buffers the slow drivers on failing paths
-# (flow/eco_path.tcl) that sizing alone cannot mend
-$(FLOW_OUT)/stamps/eco_5: $(FLOW_OUT)/5_3_eco_4.odb $(FLOW_ECO_FILES) flow/eco_path.tcl FLOW_FORCE
-	$(FLOW_STAMP)
-
-# One planning script: $(1) the script, $(2) the routed database in, $(3) the round's name
-FLOW_ECO_PLAN_STEP = $(FLOW_STAGE) $(3)_$(basename $(notdir $(1))) env FLOW_ECO_DB=$(2) FLOW_ECO_SPEF=$(2:.odb=.spef) \
-	  FLOW_ECO_PLAN=$(FLOW_OUT)/$(3)_plan.tcl FLOW_ECO_NAME=$(3) $(FLOW_OPENROAD) $(1)
-
-$(FLOW_OUT)/5_3_eco_5.odb: $(FLOW_OUT)/stamps/eco_5
-	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco_4.odb,eco_5,$@,$(call FLOW_ECO_PLAN_STEP,flow/eco_path.tcl,$(FLOW_OUT)/5_3_eco_4.odb,eco_5))
-
-# A sixth round, which also lays again the buffer chains of failing paths
-# that wander far from the line between their ends (flow/eco_chain.tcl)
-$(FLOW_OUT)/stamps/eco_6: $(FLOW_OUT)/5_3_eco_5.odb $(FLOW_ECO_FILES) flow/eco_path.tcl flow/eco_chain.tcl FLOW_FORCE
-	$(FLOW_STAMP)
-
-$(FLOW_OUT)/5_3_eco_6.odb: $(FLOW_OUT)/stamps/eco_6
-	$(call FLOW_ECO_ROUND,$(FLOW_OUT)/5_3_eco_5.odb,eco_6,$@,$(call FLOW_ECO_PLAN_STEP,flow/eco_path.tcl,$(FLOW_OUT)/5_3_eco_5.odb,eco_6) \
-	  && $(call FLOW_ECO_PLAN_STEP,flow/eco_chain.tcl,$(FLOW_OUT)/5_3_eco_5.odb,eco_6))
-
 # Fill cells, the final database, DEF and extracted wires
-$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco_6.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
+$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/5_3_eco_4.odb flow/finish.tcl flow/extract.tcl flow/check_opens.py flow/common.tcl flow/settings.tcl FLOW_FORCE
 	$(FLOW_STAMP)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/finish
