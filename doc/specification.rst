@@ -155,7 +155,10 @@ Clock           Source         func, mbist  shift    Setup / hold margin
 The three sources are asynchronous to each other. Every crossing goes through
 a triplicated synchronizer or a FIFO whose pointers cross in Gray code, and
 every crossing path has a maximum delay in the constraints. Core skew is at
-most 0.6 ns over registers and macro clock pins. Timing must hold at the slow
+most 0.6 ns over registers and macro clock pins; the flow balances the tree
+on a global route of its own and again on each ECO round's extraction
+(``flow/balance.tcl``), and ``make check-final-skew`` judges it on the final
+extracted wires. Timing must hold at the slow
 corner (1.08 V, 125 C) with 5% on-chip variation, and hold must also be met
 at the fast corner.
 
@@ -438,24 +441,29 @@ Routing its changed nets and the clock trunks that it routes afresh took
 ``closing-7``; a margin of 0.15 ns in run ``closing-8`` changed more nets a
 round, and routing then took 0.30 to 0.45 ns off.
 
-The fifth and sixth ECO rounds also change what sizing cannot. The fifth
-puts a ``sg13g2_buf_8`` beside each output over 0.6 ns of slew on a path
-under the setup margin (``flow/eco_path.tcl``). The sixth replaces each
-chain of single-load buffers on such a path that is over twice as long as
-the distance between its ends by buffers on the line between them, one on
-each side of every macro keep-out that the line crosses
-(``flow/eco_chain.tcl``). In run ``closing-13`` the enable of the TX
-FIFO's entry 15 clock gate read -0.489 ns after the fourth round, behind a
-``sg13g2_nor2_2`` on 0.143 pF of routed wire and ten buffers round T1 and
-T2, then -0.221 ns after the fifth and +0.060 ns after the sixth.
+The ECO takes four rounds. Each round first balances the core clock tree on
+its extraction: it lifts each early subtree by a buffer ahead of it and
+takes out the tree builder's delay buffers ahead of late subtrees, against
+a window from 0.15 ns before to 0.20 ns after the median arrival at the
+slow corner. The tree is balanced at global routing on the router's
+estimate, and in run ``closing-14`` the extraction after detailed routing
+read its sinks 0.743 ns apart, T0's clock pins and the tag-value registers'
+gated subtree latest; after the first round's balance and routing its
+extraction read 0.538 ns, and the final extracted database reads 0.519 ns.
 
 Each gate on a net into a macro has a protection diode
 (``sg13g2_antennanp``) of its own, set after timing repair at global
-routing (``flow/macro_diodes.tcl``). A macro pin's diode is fixed in one of
-the first three rows beyond the keep-out, in front of the pin, so that the
-route joins it before it reaches the pin, and each ECO round sets diodes
-again for the pins that its new buffers drive. A macro's own wire takes up
-to 41% of the ratio of 200 that the technology LEF allows, and OpenROAD's
+routing (``flow/macro_diodes.tcl``). The three rows beyond each macro's
+keep-out, before its pins, are kept free of placement until then by a
+placement blockage (``flow/macros.py``). A macro pin's diode is fixed in
+them, in front of the pin, so that the route joins it before it reaches the
+pin, and the macro's output registers stand in the band beyond them. Each
+diode records the gate that it serves. An ECO round sets each new cell that
+drives only macro pins in the free rows before them, where the legalizer
+keeps it beside the pins, and moves the pin's own diode onto the new cell's
+net; it removes a diode whose gate no longer lies on a net into a macro,
+and adds one only for a gate that has none. A macro's own wire takes up to
+41% of the ratio of 200 that the technology LEF allows, and OpenROAD's
 antenna check does not see the gates inside the macros. With diodes only
 where that check asked for them, run ``closing-12`` left six pairs of gates
 inside the macros at ratios of 204 to 261 when a diode is counted only from

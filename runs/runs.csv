@@ -57,3 +57,4 @@ release-1,2026-12-23,a2730a0,final,0.079,0.000,0.051,0,0,1264010,56.7,release 1.
 closing-11,2026-12-24,9e6e65e (sign-off at 882b9f0),final,0.049,0.000,0.050,0,0,1314000,57.7,"corrected RTL; make signoff from one commit on an empty build folder on 12 threads; ECO rounds -2.075/-0.292/+0.050/+0.054 ns; SIGNOFF FAIL: 27 passed, slack (shift scan-in hold -0.369 ns) and electrical (4 slew pins) failed; drc and lvs pass; skew 0.443/0.284 ns; drop 10.48/9.84 mV; runs/closing-11.rst"
 closing-12,2026-12-24,62afaf3 (GDS and sign-off at 9409ff2),final,0.051,0.000,0.051,0,0,1313711,57.7,"release 1.1: closing-11's stages to detailed routing, then four ECO rounds with shift-mode hold planned and slew drivers buffered (40 delay cells, 2 buffers); SIGNOFF PASS full (29 passed) and --release (30 passed); skew 0.429/0.286 ns; drop 10.48/9.84 mV; strict antenna deck: 6 gate pairs inside macros over 200 (4 over 220) open; runs/closing-12.rst"
 closing-13,2026-12-26,d22228b,final,0.060,0.000,0.050,0,0,1338494,58.2,"release 1.2: a diode beside each macro input and each other gate on the nets into the macros; six ECO rounds, the fifth buffering a slow driver and the sixth laying a wandering buffer chain again (-0.489/-0.221/+0.060 ns on the TX FIFO entry 15 clock-gate enable); SIGNOFF PASS full (29 passed); strict antenna check 0 markers (closing-12: 6 gate pairs over 200); core skew 0.708/0.392 ns over the 0.6 ns limit from T1's clock pins; drop 10.48/9.85 mV; runs/closing-13.rst"
+closing-14,2026-12-26,4246a75,final,0.058,0.000,0.052,0,0,1339167,58.2,"release 1.3: three free rows before each macro's pins for its diodes and the ECO rounds' buffers there; diodes recorded with their gates; core clock tree balanced on each ECO round's extraction; four ECO rounds; SIGNOFF PASS full (29 passed); core skew 0.519/0.371 ns (closing-13: 0.708/0.392); 2,421 diodes (closing-13: 3,376); strict antenna check passes, 26 markers at 3 gate pairs within 220 (closing-13: none); drop 10.59/9.89 mV; runs/closing-14.rst"
