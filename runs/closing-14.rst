@@ -121,10 +121,12 @@ T1's two clock pins (``eco_clock_3``, on the 771 um net from
 ``detour_clock_7``). It stands at (2062.6, 1474.2) um, in the third free
 row before T1's pins, 51.6 um from the pin row, with one diode on its net.
 
-From the third round on, repair_design buffers 58 nets a round over the
-Liberty fanout limit of 8, where the diodes count as loads; each buffer
-drives macro pins, takes their diodes onto its net, and the next round
-finds the same count. The final database again has 58 such nets in the
+From the second round on, repair_design buffers 58 nets a round over the
+Liberty fanout limit of 8, where the diodes count as loads; in the same
+rounds 49 to 51 new cells drive only macro pins and 72 to 74 diodes move
+onto new nets, and the next round finds the same count. That the same
+nets come back each round, their diodes with them, is likely but has not
+been shown net by net. The final database again has 58 such nets in the
 flow's timing. Sign-off's ``electrical`` check counts a diode as
 capacitance and not as fanout, and passes.
 

@@ -101,7 +101,8 @@ balanced again on each ECO round's extraction (`flow/balance.tcl` from
 macros under the strict count, closed by a diode beside each macro input
 and each other gate on the nets into the macros (`flow/macro_diodes.tcl`),
 with the strict deck as an own check on the final GDS and on drawn cases
-in CI (`flow/antenna_strict.py`); MBIST started while requests still wait
+in CI (`flow/antenna_strict.py`, which lets a marker up to a ratio of 220
+stand; closing-14's GDS has three such gate pairs, see Open); MBIST started while requests still wait
 in the receive FIFO, the request register or the lookup, which the
 `mbist` run now checks at the pins (a fault in `drained` that ORs the
 request terms with the slot and response terms fails it); `tx_valid` and `rx_ready` held
@@ -160,10 +161,10 @@ Open:
 - `flow/eco_path.tcl` and `flow/eco_chain.tcl` open the same slow-corner
   session in the same 12 lines (`duplicates`). Neither is in the build;
   the flow at commit c1e59cd runs them.
-- From the third ECO round on, repair_design buffers 58 nets a round over
-  the Liberty fanout limit of 8, where the diodes count as loads: each new
-  buffer drives macro pins and takes their diodes onto its net, and the
-  next round finds the same count. The final database of closing-14 again
+- From the second ECO round on, repair_design buffers 58 nets a round over
+  the Liberty fanout limit of 8, where the diodes count as loads, and the
+  next round finds the same count (most likely the same nets, with their
+  diodes moved onto the new buffers' nets; not shown net by net). The final database of closing-14 again
   has 58 such nets in the flow's timing; sign-off's `electrical` check
   counts a diode as capacitance, not as fanout, and passes.
 - CI took 37.2 minutes at 5cc2336 with nothing beside it (39.8 minutes at
