@@ -168,7 +168,11 @@ Sign-off and own checks
      3.970 ns, earliest p5_data[58] of lane 0's decode at 3.451 ns
    strict antenna check on final.gds: passes, 26 markers at or below
      220, 0 over; deck 1,026 s on 12 threads
-   signoff run --release: FIXME
+   signoff run --release (-j 12, after it, out build/signoff/release,
+     beside a CI trial): SIGNOFF PASS, 30 passed, lock and record among
+     them; not applicable: frozen, rebuilt, levels, faults; at a
+     release the kit's extra DRC rules are left out for a design of
+     over 10,000 cells, and the full run checks them; 52 minutes
 
 The strict antenna deck finds 26 markers on this GDS, where closing-13's
 had none: three gate pairs, each marked from Metal3 or Metal4 up to

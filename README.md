@@ -31,7 +31,7 @@ off in one checkout on an empty build folder, with every stage run from the
 files of commit 4246a75. A layout is signed off when `signoff` gives
 SIGNOFF PASS and every own check passes. On closing-14's database `signoff`
 gives **SIGNOFF PASS** in the full run (29 classes passed, none open) and
-in `signoff run --release` (FIXME classes passed, `lock` and `record` among
+in `signoff run --release` (30 classes passed, `lock` and `record` among
 them), in `func`, `shift` and `mbist` at the slow, typical and fast corners,
 and every own check passes, core skew among them (0.519 ns slow, 0.371 ns
 fast, against 0.6 ns). It lays out release 1.1's RTL with a protection diode
@@ -133,8 +133,9 @@ SPEF scaled as the flow's extraction is), the pinout, the integration notes, eve
 listed, release 1.0's run of one commit from start to end (release-1, at
 a2730a0, with `signoff run --release`), release 1.1's and release 1.3's
 sign-off in full and with `signoff run --release` (closing-12,
-closing-14), and CI in 9 to 40 minutes from a clean clone (39.8 minutes at
-7779b94 beside run closing-14's ECO rounds, 37.2 minutes at 5cc2336 with
+closing-14), and CI in 9 to 40 minutes from a clean clone (38.2 minutes at
+bf9e71d beside closing-14's release run, 39.8 minutes at 7779b94 beside
+its ECO rounds, 37.2 minutes at 5cc2336 with
 no run beside it, 12.1 minutes at d29f213, 15.7 minutes at
 7400515 and 19.4 minutes at 3ed0811 on this machine, beside the closing
 run; 8.9 minutes at 875bfa7 on the previous one).
@@ -167,8 +168,8 @@ Open:
   diodes moved onto the new buffers' nets; not shown net by net). The final database of closing-14 again
   has 58 such nets in the flow's timing; sign-off's `electrical` check
   counts a diode as capacitance, not as fanout, and passes.
-- CI took 37.2 minutes at 5cc2336 with nothing beside it (39.8 minutes at
-  7779b94 beside the flow), against 12.1 minutes at d29f213: the sign-off bench build took 17 minutes and the
+- CI took 37.2 minutes at 5cc2336 with nothing beside it (38.2 and 39.8
+  minutes at bf9e71d and 7779b94 beside sign-off and the flow), against 12.1 minutes at d29f213: the sign-off bench build took 17 minutes and the
   mutants 18. Whether the machine or the `mbist` run's longer bench
   causes it has not been measured.
 - The first ECO round's session still reads about 0.5 ns better than its
@@ -207,7 +208,7 @@ side, core-level bench with its latency and scrub pass figures, reference
 model), and the flow through placement at 103 MHz followed by the flow checks
 on the placed database, the pinout generator's test, `signoff run --early`
 and the strict antenna check on its drawn cases.
-From a clean clone with an empty HOME it took 39.8 minutes at commit 7779b94 (this machine, beside run closing-14's ECO rounds), 37.2 minutes at commit 5cc2336 (this machine, with no run beside it: the sign-off bench build 17 minutes and the mutants 18 minutes of it) and 37.2 minutes at 522b86a (beside run closing-13's sign-off on 12 threads), 12.1 minutes at commit d29f213 (this machine, with no run beside it), 13.4 minutes at commit 1e31fe4 and 11.7 minutes at bd66315 (this machine, beside run closing-11), 16.1 minutes at commit 6ee01fa (this machine, beside hand-run timing sessions), 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
+From a clean clone with an empty HOME it took 38.2 minutes at commit bf9e71d (this machine, beside `signoff run --release` of run closing-14), 39.8 minutes at commit 7779b94 (this machine, beside run closing-14's ECO rounds), 37.2 minutes at commit 5cc2336 (this machine, with no run beside it: the sign-off bench build 17 minutes and the mutants 18 minutes of it) and 37.2 minutes at 522b86a (beside run closing-13's sign-off on 12 threads), 12.1 minutes at commit d29f213 (this machine, with no run beside it), 13.4 minutes at commit 1e31fe4 and 11.7 minutes at bd66315 (this machine, beside run closing-11), 16.1 minutes at commit 6ee01fa (this machine, beside hand-run timing sessions), 15.7 minutes at commit 7400515 (this machine, beside run closing-10's sign-off), 8.9 minutes at commit 875bfa7 (a new machine, beside the closing run's early stages), 13 minutes at commit 484b455, 14 minutes at a3332cd and 15 to 17
 minutes at 88d2b55, 1507cde and 3d4d117, each beside a flow run, 14 minutes
 at c60565e, 16 minutes at ec7653b, and 19 to 20 minutes at earlier commits
 with flow runs beside them.
